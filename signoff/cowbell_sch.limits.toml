@@ -51,3 +51,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_max_slot_cycles"
 max = 2000
+
+# outline at 54% starting utilisation for the frozen rtl: 200.88 x 134.46 um bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 27011
