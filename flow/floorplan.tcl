@@ -348,11 +348,13 @@ foreach box [leg_boxes $width] {
     lappend pockets [list $pocket_x0 $row_height $pocket_x1 $pocket_top]
 }
 
-# the rails on the die's south edge and on the notch top lose their vias, so
-# the rows there are left out
+# the rails on the die's south edge lose their vias, so the rows there are
+# left out. the M9 straps over the notch stop 0.5 um above it, which leaves
+# the first rail above the notch without a stack, so two rows are left out
+# there.
 blocked_box 0 0 $leg_width $row_height
 blocked_box [expr {3 * $leg_width}] 0 $width $row_height
-blocked_box [lindex $notch 0] [lindex $notch 3] [lindex $notch 2] [expr {[lindex $notch 3] + $row_height}]
+blocked_box [lindex $notch 0] [lindex $notch 3] [lindex $notch 2] [expr {[lindex $notch 3] + 2 * $row_height}]
 
 # the notch clears a buffer under every instance: no cell and no wire on any layer
 blocked_box {*}$notch

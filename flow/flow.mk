@@ -14,7 +14,7 @@ export TMPDIR := /tmp
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 COMMON_TCL := flow/setup.tcl flow/settings.tcl constraints/cowbell_sch_func.sdc constraints/cowbell_sch_ports.sdc
 
-.PHONY: synth floorplan pdn place cts grt route eco final check_floorplan clock_report flow_clean flow_always
+.PHONY: synth floorplan pdn place cts grt route eco final check_floorplan clock_report flow_clean flow_always unit_cells
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -53,10 +53,15 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.sum
 	$(OPENROAD) -log $(FLOW_DIR)/2_floorplan.log flow/floorplan.tcl
 
 $(FLOW_DIR)/3_pdn.sum: $(FLOW_DIR)/2_floorplan.odb flow_always
-	$(call input_sum,$< $(COMMON_TCL) flow/pdn.tcl)
+	$(call input_sum,$< $(COMMON_TCL) flow/pdn.tcl scripts/grid_shapes.tcl scripts/check_grid_pads.py)
 
+# the stage fails on a supply pad of a width that the deck forbids
 $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/3_pdn.sum
 	$(OPENROAD) -log $(FLOW_DIR)/3_pdn.log flow/pdn.tcl
+	GRID_ODB=$@ GRID_SHAPES=$(FLOW_DIR)/3_pdn_shapes.txt $(OPENROAD) -log $(FLOW_DIR)/3_pdn_shapes.log \
+		scripts/grid_shapes.tcl > /dev/null
+	$(PYTHON) scripts/check_grid_pads.py $(FLOW_DIR)/3_pdn_shapes.txt --report $(FLOW_DIR)/3_pdn_pads.rpt \
+		|| { rm -f $@; exit 1; }
 
 $(FLOW_DIR)/4_place.sum: $(FLOW_DIR)/3_pdn.odb flow_always
 	$(call input_sum,$< $(COMMON_TCL) flow/place.tcl flow/scan.tcl flow/report.tcl)
@@ -120,3 +125,13 @@ flow_clean:
 	rm -rf $(FLOW_DIR)
 
 include flow/views.mk
+
+# cells and area unit by unit, from a synthesis that keeps the hierarchy, for
+# the size plan of the specification
+UNIT_DIR := build/unit_cells
+unit_cells: doc/unit_cells.rst
+$(UNIT_DIR)/unit_stat.rpt: $(RTL_FILES) scripts/unit_cells.tcl
+	@mkdir -p $(UNIT_DIR)
+	RTL_FILES="$(RTL_FILES)" UNIT_DIR=$(UNIT_DIR) yosys -q -l $(UNIT_DIR)/unit_cells.log -c scripts/unit_cells.tcl
+doc/unit_cells.rst: $(UNIT_DIR)/unit_stat.rpt scripts/unit_table.py
+	python3 scripts/unit_table.py $< $@

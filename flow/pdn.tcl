@@ -11,33 +11,35 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# M9 straps come in VDD and VSS pairs half a pitch apart. the pair at the
-# centre straddles the transpose buffer, which is only 8.36 um wide, so that
-# both supplies cross its M4 pins.
-# each stack from the rails to an M9 strap takes the strap's width on M7,
-# whose horizontal width is limited to 0.64 um (M7.W.2)
+# M9 straps come in VDD and VSS pairs, 1.2 um apart, at a pitch that divides
+# the leg width, so that both notch edges and both die edges fall midway
+# between two pairs. every leg foot beside the notch then has a strap of each
+# net within 4 um. the pair at the centre of the die sits beside the transpose
+# buffer, whose M4 pins both nets cross.
 set strap_width 0.6
-set strap_pitch 10.8
-set strap_spacing [expr {$strap_pitch / 2 - $strap_width}]
-set centre_offset [expr {$width / 2 - $strap_pitch / 4 - $strap_width / 2}]
-set strap_offset [expr {fmod($centre_offset, $strap_pitch)}]
+set strap_gap 1.2
+set leg_width [expr {$width / 4}]
+set strap_pitch [expr {$leg_width / round($leg_width / 5.6)}]
+set strap_offset [expr {$strap_pitch / 2 - $strap_gap / 2 - $strap_width / 2}]
 
 # rails and M9
 # stacks from M2 to M9 use a wide cut pitch, since pdngen's default arrays
-# break the V6 and V8 spacing rules
+# break the V6 and V8 spacing rules. four columns keep every pad that a stack
+# leaves on M3 to M8 at an allowed width (five made the M5 pads 480 nm, an
+# even multiple of the 24 nm minimum, against M5.W.3).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing \
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_gap \
     -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 4
 
 # macros, stacked from their M4 supply pins up to M9
 define_pdn_grid -name macros -voltage_domains CORE -macro \
     -cells {fakeram_256x128 fakeram7_128x64 fakeregfile_64x64} \
     -orient {R0 MX MY R180} -halo [lrepeat 4 $macro_halo]
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.114 0.114} -max_columns 4
 pdngen
 
 # M8 mesh
@@ -54,7 +56,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name mesh -voltage_domains CORE -pins M9
 add_pdn_stripe -grid mesh -layer M8 -width $mesh_width -spacing $mesh_spacing \
     -pitch $mesh_pitch -offset $mesh_offset
-add_pdn_stripe -grid mesh -layer M9 -width $strap_width -spacing $strap_spacing \
+add_pdn_stripe -grid mesh -layer M9 -width $strap_width -spacing $strap_gap \
     -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch {0.114 0.114}
 pdngen
