@@ -1,11 +1,9 @@
 Cowbell-SCH power and IR drop
 =============================
 
-Cowbell-SCH has one supply pair, VDD and VSS, at 0.7 V nominal. The grid runs M1 and M2 followpins under M8
-horizontal and M9 vertical straps, with via stacks down to the macros' M4 supply pins. The M9 straps are 0.6 um wide
-in VDD and VSS pairs at a 10.8 um pitch, because each stack takes the strap's width on M7, whose horizontal width is
-limited to 0.64 um. The block's supply pins are the
-M9 straps, where the SoC feeds it.
+Cowbell-SCH has one supply pair, VDD and VSS, at 0.7 V nominal. Its supply pins are the M9 straps, where the SoC
+feeds it. The grid below them is sized so that the static drop from those pins to any cell or macro pin stays within
+2% of the supply on each rail, with margin, at the workload power.
 
 Power figure
 ------------
@@ -24,12 +22,124 @@ kept because it is the larger and the drop limit is a bound. Each macro clock is
 idle macro adds no clock energy from its view. Every figure that rests on the SRAM views is an estimate, because the
 views are typical only and abstract.
 
-IR drop
--------
+Workload current by region
+--------------------------
 
-The static drop on each rail, at that power, must stay within 2% of the supply. This is the block's share: the SoC's
-own grid adds its drop on top, and the SoC budget must allow for both. The figure is measured by the sign-off run with
-the supplies fed at the block's M9 pins.
+The sign-off power of run 10 (34.77 mW) divides over the regions of the floorplan as follows. The current is the
+power over the 0.7 V at which the ``ir`` check solves the grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Cells
+     - Power
+     - Current
+   * - North band (above the profile macros' tops, y > 85.9 um), with the score lanes, matcher and grant port
+     - 37,612
+     - 13.63 mW
+     - 19.5 mA
+   * - Middle band (beside the transpose buffer, between the profile macros)
+     - 21,150
+     - 7.35 mW
+     - 10.5 mA
+   * - South-east leg, rows beside the notch
+     - 5,484
+     - 2.05 mW
+     - 2.9 mA
+   * - South-west pocket (macro clock buffers and gates)
+     - 26
+     - 0.07 mW
+     - 0.1 mA
+   * - Six SRAM macros, at their M4 pins
+     - 6
+     - 11.67 mW
+     - 16.7 mA
+
+Averaged over its rows, the north band draws 0.6 uA per um of row, so each rail, shared by two rows, carries
+1.2 uA per um. The current is not uniform: the clock tree is 9.8 mW of the total, and its BUFx12 buffers, at 12 to
+17 uW each, stand in rows of ten or more where the tree's levels meet (run 10 placed one such row at y = 86.4 um across
+the middle band, and the root's delay buffers at the foot of the south-east leg). A row of ten such buffers draws
+about 0.2 mA from a few microns of one rail pair.
+
+Budget
+------
+
+The ``ir`` check takes the M9 straps as ideal sources, so the block's drop is that of the stacks and the rails. The
+rails are the 18 nm followpins on M1 and M2, joined along their length, at 70.4 and 46.2 ohm per um in the kit's
+figures, 27.9 ohm per um together. A stack from M2 to M9 has four cuts on each via layer except V5, which takes one,
+so it measures about 29 ohm (4.3 + 4.3 + 3.0 + 11.8 + 2.1 + 2.1 + 1.6 ohm for V2 to V8).
+
+For a rail fed by stacks at a spacing s and loaded uniformly with j per um, the worst drop is j r s² / 8 midway, and
+for a load I at distance d from the nearest stack it is about I r d / 2 on the rail plus I R_stack / 2 in the two
+stacks that share it. At the north band's average load the rail term is under 0.02% for any spacing below 11 um, so
+the grid is sized by the clusters. Ten clock buffers (0.2 mA) at d = s / 2 give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Same-net spacing s
+     - Rail
+     - Stacks
+     - Total
+   * - 10.8 um (run 10)
+     - 7.5 mV
+     - 2.9 mV
+     - 10.4 mV, 1.5%
+   * - 5.58 um
+     - 3.9 mV
+     - 2.9 mV
+     - 6.8 mV, 1.0%
+
+Run 10 measured 2.00% on VSS at that row of buffers, so the simple model is low by about a third; the 5.58 um spacing
+still leaves the cluster near 1.3% against the 2% limit. The second term of the table is the reason for the four-cut
+stacks: one more cut per layer would matter less than halving the spacing.
+
+A free rail end, where the rows meet the notch or the die edge, has stacks on one side only, and its drop grows with
+the square of its distance to the last stack for a uniform load. In run 10 the first VSS strap east of the notch was
+0.48 um from the notch edge. pdngen cut it below the notch top to keep its spacing to the notch blockage, so the
+south-east leg's VSS rails ran 11.3 um from the notch edge to their first stack, against 5.9 um for VDD. With the
+root's delay buffers at the leg's foot this gave 6.36% on VSS and 2.56% on VDD. The same spacing stopped every M9
+strap over the notch 0.5 um above it, so the first rail above the notch had no stack at all along its 100 um.
+
+Grid
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+   * - M1, M2
+     - followpins, 18 nm, joined by V1 along their length
+   * - M8
+     - 0.24 um horizontal straps centred on rails of their own net, every 42 rows (11.34 um) for each net
+   * - M9
+     - 0.6 um vertical straps in VDD and VSS pairs 1.2 um apart, at a pitch of 5.58 um (the leg width over nine)
+   * - stacks
+     - M2 to M9 at every crossing of a rail and an M9 strap of its net, M4 to M9 on the macros' supply pins, four cuts
+       a via layer at a 0.114 um pitch
+
+The pair pitch divides the leg width, so both notch edges and both die edges fall midway between two pairs. Each leg
+foot beside the notch then has a strap of each net 1.6 um and 3.4 um from the notch edge, running the whole height.
+The two rows above the notch are left out of the placement rows, since the straps over the notch start 0.5 um above
+it. The centre pairs cross the transpose buffer, so both nets reach its M4 pins from above.
+
+Four cuts a via layer keep every pad that a stack leaves on M3 to M8 at an allowed width. The deck limits the
+horizontal width of M5 and M7 and the vertical width of M4 and M6 to 480 and 640 nm, and forbids even multiples of
+the minimum width (24 and 32 nm) up to that limit. Five cuts at the 0.114 um pitch gave 480 nm pads on M5 (M5.W.3,
+run 10), and the 0.8 um straps of run 9 gave 716 nm pads on M7 (M7.W.2). With four, the pads are 366 nm on M5 and
+374 nm on M7. The pdn stage checks every pad with ``scripts/check_grid_pads.py`` and fails on any marker; on run 10's
+grid it reports 12,574 edges of M5.W.3.
+
+Integration
+-----------
+
+The block's own drop, at most 2% of 0.7 V (14 mV) per rail, is measured from its M9 pins. The SoC's grid and package
+add their drop on top, so the SoC must hold every M9 pin of each instance within its own share of the supply budget,
+at the instance's current: 49.7 mA per rail at the workload (run 10), of which 16.7 mA feeds the SRAMs. The M9 straps
+run the full height of the block at the pitch above, so bumps or an SoC grid on M9 or a pad layer above can land on
+any of them.
 
 Measured figures
 ----------------

@@ -225,13 +225,22 @@ footprints and their halos and channels. It is 54% at the floorplan, so
 
     (5/6) W H = A_sc / 0.54 + A_m + A_k
 
-with A_sc the synthesised standard-cell area with scan cells, A_m = 6,574 um² for the seven macros and A_k for the
-halos and channels. Each leg of width W/4 must hold two profile macros and their shared channel of at least 12.3 um,
+with A_sc the synthesised standard-cell area with scan cells, A_m the macros' area and A_k that of their halos and
+channels. Each leg of width W/4 must hold two profile macros and their shared channel of at least 12.3 um,
 so W is at least 4 x (2 x 16.72 + 12.3) = 183 um.
 
-The trial synthesis (run 1) counted 58,992 cells at 48 users, 70,320 at 64 and 82,807 at 80. Placement adds about
-2,600 taps and some thousands of repair buffers, so 48 users comes nearest the planned 50,000 placed cells, and
-``NUM_USERS`` is 48. The block then has three profile macros (six macros, A_m = 5,170 um²). The outline at 54%:
+The trial synthesis (run 1) counted 58,992 cells at 48 users, 70,320 at 64 and 82,807 at 80. The plan of about
+50,000 placed cells is not reached at any accepted size: 48 users is the smallest, and its synthesis alone exceeds
+the plan by 18%. Scan, taps, the clock tree and the repair buffers add about 5,300 cells, so the corrected plan is
+about 64,000 placed cells at 48 users (run 10 placed 64,272). A block of 50,000 cells would need about 14,000 fewer,
+which only a cut in function could give, such as fewer candidate users or score lanes. The units' shares come from a
+synthesis that keeps the hierarchy (``make unit_cells``). Its total is 2% above the flat netlist, which optimises
+across the units' boundaries:
+
+.. include:: unit_cells.rst
+
+``NUM_USERS`` is 48. The block then has three profile macros, six macros in all (A_m = 5,170 um²). The outline at
+54%:
 
 .. list-table::
    :header-rows: 1

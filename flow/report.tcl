@@ -71,6 +71,52 @@ proc path_summary {count} {
     return $lines
 }
 
+# path classes of the closure reports
+proc path_class {start end} {
+    set start [string map {\\ {}} $start]
+    set end [string map {\\ {}} $end]
+    if {[string match *.macro/* $start]} {
+        return "macro read"
+    }
+    if {[string match west_* $start] || [string match east_* $end] || [string match u_stream_port.* $end]} {
+        return "stream pass-through"
+    }
+    if {[string match u_matcher.* $start] && [string match u_matcher.* $end]} {
+        return "matcher loop"
+    }
+    if {[string match *.macro/* $end]} {
+        return "macro write"
+    }
+    if {[string match u_beam_projection.* $start] && [string match u_beam_projection.* $end]} {
+        return "beam projection"
+    }
+    return "other"
+}
+
+# worst setup path of each class, at SS
+proc class_summary {count} {
+    set worst [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 \
+            -sort_by_slack -corner ss] {
+        set start [get_full_name [get_property $path_end startpoint]]
+        set end [get_full_name [get_property $path_end endpoint]]
+        set class [path_class $start $end]
+        if {![dict exists $worst $class]} {
+            dict set worst $class [list [get_property $path_end slack] $start $end]
+        }
+    }
+    set lines {}
+    foreach class {"matcher loop" "macro read" "macro write" "stream pass-through" "beam projection" "other"} {
+        if {[dict exists $worst $class]} {
+            lassign [dict get $worst $class] slack start end
+            lappend lines [format "%-20s %8.1f  %s -> %s" $class $slack $start $end]
+        } else {
+            lappend lines [format "%-20s %8s  not among the worst %d endpoints" $class - $count]
+        }
+    }
+    return $lines
+}
+
 proc report_stage {stage} {
     set handle [open $::flow_dir/${stage}_summary.rpt w]
     puts $handle [format "%-28s %8.3f ns" "setup WNS, SS" [slack_ns ss max]]
@@ -89,6 +135,11 @@ proc report_stage {stage} {
     puts $handle ""
     puts $handle "worst paths: slack (ps), logic depth, start unit, end unit, start -> end"
     foreach line [path_summary 20] {
+        puts $handle $line
+    }
+    puts $handle ""
+    puts $handle "worst setup path by class at SS: slack (ps), start -> end"
+    foreach line [class_summary 5000] {
         puts $handle $line
     }
     close $handle

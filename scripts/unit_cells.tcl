@@ -1,0 +1,66 @@
+yosys -import
+
+set top $::env(TOP)
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set report_dir $::env(UNIT_DIR)
+
+# libraries
+set cell_libs [list \
+    $lib_dir/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib]
+set flop_lib $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+foreach lib $cell_libs {
+    read_liberty -lib $lib
+}
+foreach macro {fakeram_256x128 fakeram7_128x64 fakeregfile_64x64} {
+    read_liberty -lib $lib_dir/$macro.lib
+}
+
+# every flop is DFFHQNx1, which the flow later swaps for SDFHx1
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFL* DFFASR* DHL* DLL*}
+set dont_use_args {}
+foreach pattern $dont_use {
+    lappend dont_use_args -dont_use $pattern
+}
+set lib_args {}
+foreach lib $cell_libs {
+    lappend lib_args -liberty $lib
+}
+
+# elaboration
+set slang_args [list -D SYNTHESIS --top $top --keep-hierarchy]
+if {[info exists ::env(NUM_USERS)] && $::env(NUM_USERS) ne ""} {
+    lappend slang_args -G NUM_USERS=$::env(NUM_USERS)
+}
+read_slang {*}$slang_args {*}$::env(RTL_FILES)
+hierarchy -check -top $top
+
+# every macro stays, even where the RTL leaves its outputs unread, since the floorplan places each one
+setattr -set keep 1 t:fakeram_256x128 t:fakeram7_128x64 t:fakeregfile_64x64
+
+# generic synthesis, one module per unit
+synth -top $top -noabc -booth -extra-map +/choices/kogge-stone.v
+opt -purge
+
+# mapping
+dfflibmap -liberty $flop_lib {*}$dont_use_args
+opt
+setundef -zero
+
+set constraints [file join $report_dir synth_abc.constr]
+set handle [open $constraints w]
+puts $handle "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $handle "set_load 3.9"
+close $handle
+abc -D $::env(CLOCK_PERIOD_PS) -constr $constraints {*}$lib_args {*}$dont_use_args
+
+opt_clean -purge
+
+# cells and area of each unit
+tee -o $report_dir/unit_stat.rpt stat {*}$lib_args \
+    -liberty $lib_dir/fakeram_256x128.lib \
+    -liberty $lib_dir/fakeram7_128x64.lib \
+    -liberty $lib_dir/fakeregfile_64x64.lib
