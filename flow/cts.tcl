@@ -107,13 +107,20 @@ proc split_clock_driver {driver output copies} {
         if {$index == 0} {
             set copy $driver
         } else {
-            set copy [odb::dbInst_create $block $master "[$driver getName]_clone$index"]
+            # the builder names its buffers after the nets, clones included,
+            # so a clone's name can already be taken
+            set suffix $index
+            while {[$block findInst "[$driver getName]_clone$suffix"] ne "NULL"
+                    || [$block findNet "[$driven_net getName]_clone$suffix"] ne "NULL"} {
+                incr suffix $copies
+            }
+            set copy [odb::dbInst_create $block $master "[$driver getName]_clone$suffix"]
             foreach iterm [$driver getITerms] {
                 if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
                     [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
                 }
             }
-            set net [odb::dbNet_create $block "[$driven_net getName]_clone$index"]
+            set net [odb::dbNet_create $block "[$driven_net getName]_clone$suffix"]
             $net setSigType CLOCK
             [$copy findITerm $output] connect $net
             foreach iterm [lindex $members $index] {
