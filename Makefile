@@ -26,7 +26,7 @@ signoff-function:
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/4_place.odb
 
-ci: model cases bench xcheck signoff-function place check_floorplan scan-shift signoff-early
+ci: model cases bench xcheck signoff-function place check_register_names check_floorplan scan-shift signoff-early
 
 # whole sign-off from a clean build. every check runs before the result
 # counts, the command's own first.
@@ -38,6 +38,8 @@ signoff: final views
 	$(MAKE) check_abutment || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_DIR)/6_final.v || status=1; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) check_register_names || status=1; \
+	$(MAKE) check_floorplan || status=1; \
 	exit $$status
 
 clean:

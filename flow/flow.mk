@@ -14,7 +14,7 @@ export TMPDIR := /tmp
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 COMMON_TCL := flow/setup.tcl flow/settings.tcl constraints/cowbell_sch_func.sdc constraints/cowbell_sch_ports.sdc
 
-.PHONY: synth floorplan pdn place cts grt route eco final check_floorplan clock_report flow_clean flow_always unit_cells
+.PHONY: synth floorplan pdn place cts grt route eco final check_floorplan check_register_names clock_report flow_clean flow_always unit_cells
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -111,6 +111,10 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/klayout.lyt
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$< -rd in_files="$(GDS_FILES)" \
 		-rd seal_file= -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/6_final_gds.log 2>&1
+
+# unpacked arrays of the RTL at 48 users, whose flops must keep their entry and bit
+check_register_names: $(FLOW_DIR)/1_synth.v
+	python3 scripts/check_register_names.py $< $$(cat flow/register_arrays.txt)
 
 check_floorplan: $(FLOW_DIR)/4_place.odb
 	CHECK_ODB=$(FLOW_DIR)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl

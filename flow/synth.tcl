@@ -43,7 +43,30 @@ hierarchy -check -top $top
 setattr -set keep 1 t:fakeram_256x128 t:fakeram7_128x64 t:fakeregfile_64x64
 
 # generic synthesis, flat
-synth -flatten -top $top -noabc -booth -extra-map +/choices/kogge-stone.v
+# the coarse stage of synth is spelled out so that memory runs with -nowiden. A widened
+# memory holds several array entries in one word, and memory_map then names the flops
+# after the word rather than the RTL entry.
+set synth_args [list -flatten -top $top -noabc -booth -extra-map +/choices/kogge-stone.v]
+synth {*}$synth_args -run begin:coarse
+yosys proc
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+fsm
+opt
+wreduce
+peepopt
+opt_clean
+booth
+alumacc
+share
+opt
+memory -nomap -nowiden
+opt_clean
+synth {*}$synth_args -run fine:
 opt -purge
 
 # flop names follow the RTL registers
