@@ -69,13 +69,15 @@ proc check {} {
         error "ABUT_CORNER must be ss, tt or ff"
     }
     file mkdir $check_dir
-    set model [setting ABUT_LIB $views_dir/${top}_$corner.lib]
+    set models [list early $views_dir/${top}_${corner}_early.lib late $views_dir/${top}_${corner}_late.lib]
     set shift [setting ABUT_SHIFT ""]
     if {$shift ne ""} {
         lassign $shift pin type amount
-        set copy $check_dir/[file rootname [file tail $model]]_shifted.lib
-        shift_arc $model $copy $pin $type $amount
-        set model $copy
+        dict for {side model} $models {
+            set copy $check_dir/[file rootname [file tail $model]]_shifted.lib
+            shift_arc $model $copy $pin $type $amount
+            dict set models $side $copy
+        }
     }
 
     # two instances, the west one's east edge into the east one's west edge
@@ -89,7 +91,9 @@ proc check {} {
   $top east (.clk(clk), .west_valid(stream_valid), .west_data(stream_data));
 endmodule"
     close $handle
-    read_liberty $model
+    # early model for the min analysis, late model for the max analysis
+    read_liberty -min [dict get $models early]
+    read_liberty -max [dict get $models late]
     read_verilog $netlist
     link_design ${top}_pair
 
@@ -128,7 +132,8 @@ endmodule"
             incr failures
         }
     }
-    puts "[expr {$failures ? {FAIL} : {PASS}}] abutment check at $corner with [file tail $model]"
+    puts "[expr {$failures ? {FAIL} : {PASS}}] abutment check at $corner with [file tail [dict get $models early]]\
+        and [file tail [dict get $models late]]"
     return $failures
 }
 

@@ -7,13 +7,14 @@ proc setting {name default} {
 
 set step [setting CHECK_STEP ""]
 set corner [string tolower [setting CHECK_CORNER ""]]
+set mode [setting CHECK_MODE func]
 set top [setting TOP cowbell_sch]
 set views_dir [setting VIEWS_DIR build/views]
 set check_dir [setting CHECK_DIR build/views/check_liberty]
 set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set limit_ps 5.0
-set block_file $check_dir/block_$corner.txt
+set block_file $check_dir/block_${corner}_$mode.txt
 
 proc cannot_measure {message} {
     puts "FAIL liberty check: cannot measure: $message"
@@ -35,18 +36,28 @@ proc read_corner_libraries {} {
     }
 }
 
-# the view's constraints on either side. write_timing_model characterises
-# the block without the SDC's derates and leaves them to the parent, so both
-# sides are timed without them. set_drive 0 does not clear a driving cell in
-# OpenSTA, so set_driving_cell is skipped while the SDC is read, as in the view.
+# the view's constraints on either side, in the mode of the view.
+# write_timing_model characterises the block without the SDC's derates and
+# leaves them to the parent, so both sides are timed without them. set_drive 0
+# does not clear a driving cell in OpenSTA, so set_driving_cell is skipped
+# while the SDC is read, as in the view.
 proc read_view_constraints {} {
     set ::clock_tree_built 1
     rename ::set_driving_cell ::sdc_set_driving_cell
     proc ::set_driving_cell {args} {}
-    read_sdc constraints/cowbell_sch_func.sdc
+    read_sdc constraints/cowbell_sch_$::mode.sdc
     rename ::set_driving_cell {}
     rename ::sdc_set_driving_cell ::set_driving_cell
     unset_timing_derate
+    # held at 0 in shift mode, as in the view: OpenSTA passes no clock edge
+    # through an ICG whose SE is held at 1
+    if {$::mode eq "shift"} {
+        set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*"] \
+            -filter "lib_pin_name == SE"]
+        if {[llength $gate_enables] > 0} {
+            set_case_analysis 0 $gate_enables
+        }
+    }
 }
 
 # port timing as write_timing_model defines it, in ps from the clk edge at
@@ -76,10 +87,14 @@ proc measure_port {name direction} {
             }
         }
     } else {
+        if {[sta::pin_sim_logic_value [sta::get_port_pin [get_ports $name]]] in {0 1}} {
+            return [list constant 0]
+        }
         foreach rf {rise fall} {
             foreach {quantity side} {max max min min} {
                 set value none
-                foreach end [find_timing_paths -${rf}_to [get_ports $name] -path_delay $side -group_path_count 20] {
+                foreach end [find_timing_paths -${rf}_to [get_ports $name] -path_delay $side -group_path_count 20 \
+                        -endpoint_path_count 20] {
                     set start [[[$end path] start_path] pin]
                     if {![$start is_top_level_port]} {
                         set value [sta::time_sta_ui [$end data_arrival_time]]
@@ -95,7 +110,7 @@ proc measure_port {name direction} {
 
 # block
 proc block_step {} {
-    global corner views_dir top check_dir block_file
+    global corner mode views_dir top check_dir block_file
     file delete $block_file
     set_thread_count [setting THREADS 4]
     read_corner_libraries
@@ -115,8 +130,8 @@ proc block_step {} {
         extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
         # the timer sees the extracted wires only through a SPEF
         file mkdir $check_dir
-        write_spef $check_dir/block_$corner.spef
-        read_spef $check_dir/block_$corner.spef
+        write_spef $check_dir/block_${corner}_$::mode.spef
+        read_spef $check_dir/block_${corner}_$::mode.spef
     } elseif {[setting CHECK_ESTIMATE 0]} {
         puts "WARNING liberty check: $database has no routed wires, parasitics ESTIMATED from global routing"
         source $::platform/setRC.tcl
@@ -147,7 +162,7 @@ proc block_step {} {
     puts $handle [join $lines \n]
     close $handle
     file rename -force $block_file.partial $block_file
-    puts "liberty check: [llength $lines] block figures at $corner written to $block_file"
+    puts "liberty check: [llength $lines] block figures at $corner in $mode mode written to $block_file"
 }
 
 # a copy of the model with the values of one timing group moved, to show
@@ -179,19 +194,31 @@ proc shift_arc {source target pin type shift} {
     puts "liberty check: $type of $pin moved by $shift ps in $target"
 }
 
-# model
+# models
+# the early model is read for the min analysis and the late one for the max
+# analysis, as the parent reads them. CHECK_MODEL_CORNER takes the models of
+# another corner and CHECK_SHIFT moves one arc in either model or both, to
+# show that the check fails.
 proc model_step {} {
-    global corner views_dir top check_dir block_file limit_ps
+    global corner mode views_dir top check_dir block_file limit_ps
     if {![file exists $block_file]} {
         error "no block figures in $block_file"
     }
-    set model [setting CHECK_LIB $views_dir/${top}_$corner.lib]
+    set model_corner [string tolower [setting CHECK_MODEL_CORNER $corner]]
+    set name ${top}_$model_corner[expr {$mode eq "shift" ? "_shift" : ""}]
+    set models [list early $views_dir/${name}_early.lib late $views_dir/${name}_late.lib]
     set shift [setting CHECK_SHIFT ""]
     if {$shift ne ""} {
-        lassign $shift pin type amount
-        set copy $check_dir/[file rootname [file tail $model]]_shifted.lib
-        shift_arc $model $copy $pin $type $amount
-        set model $copy
+        lassign $shift pin type amount sides
+        if {$sides eq ""} {
+            set sides {early late}
+        }
+        foreach side $sides {
+            set model [dict get $models $side]
+            set copy $check_dir/[file rootname [file tail $model]]_shifted.lib
+            shift_arc $model $copy $pin $type $amount
+            dict set models $side $copy
+        }
     }
 
     # block figures
@@ -199,10 +226,14 @@ proc model_step {} {
     set block {}
     set directions {}
     while {[gets $handle line] >= 0} {
-        if {[llength $line] != 4} {
+        if {[catch {llength $line} count] || $count != 4} {
             error "unparsed line in $block_file: $line"
         }
         lassign $line name direction quantity value
+        if {$direction ni {input output} || ![regexp {^(setup|hold|max|min)_(rise|fall)$|^constant$} $quantity]
+                || ($value ne "none" && ![string is double -strict $value])} {
+            error "unparsed line in $block_file: $line"
+        }
         dict set block $name $quantity $value
         dict set directions $name $direction
     }
@@ -238,7 +269,7 @@ proc model_step {} {
         }
         lappend connections "    .$base\($base\)"
     }
-    set netlist $check_dir/${top}_model_$corner.v
+    set netlist $check_dir/${top}_model_${corner}_$mode.v
     set handle [open $netlist w]
     puts $handle "module ${top}_model ([join [dict keys $buses] {, }]);"
     puts $handle [join $declarations \n]
@@ -247,56 +278,80 @@ proc model_step {} {
     close $handle
 
     read_corner_libraries
-    read_liberty $model
+    read_liberty -min [dict get $models early]
+    read_liberty -max [dict get $models late]
     read_verilog $netlist
     link_design ${top}_model
     read_view_constraints
 
     # comparison
     set failures 0
-    set worst 0.0
-    set worst_row ""
+    set worst {}
     puts [format "%-18s %-10s %10s %10s %10s" port quantity "block ps" "model ps" "diff ps"]
     dict for {name quantities} $block {
-        set measured [measure_port $name [dict get $directions $name]]
-        foreach {quantity value} $quantities {
-            set model_value [expr {[dict exists $measured $quantity] ? [dict get $measured $quantity] : "none"}]
-            if {$quantity eq "constant"} {
-                set ok [expr {$model_value ne "none"}]
-                puts [format "%-18s %-10s %10s %10s %10s %s" $name $quantity held held - [expr {$ok ? "" : "FAIL"}]]
-            } elseif {$value eq "none" || $model_value eq "none"} {
-                set ok 0
-                puts [format "%-18s %-10s %10s %10s %10s FAIL" $name $quantity $value $model_value -]
+        set direction [dict get $directions $name]
+        set measured [measure_port $name $direction]
+        if {[dict exists $quantities constant]} {
+            # a port held by the mode's case analysis. a held output cannot
+            # be held in the model, which has no logic, so it must be untimed.
+            if {[dict exists $measured constant]} {
+                set ok 1
+                set model_value held
             } else {
-                set difference [expr {$model_value - $value}]
-                set ok [expr {abs($difference) <= $limit_ps}]
-                if {abs($difference) > abs($worst) || $worst_row eq ""} {
-                    set worst $difference
-                    set worst_row "$name $quantity"
-                }
-                puts [format "%-18s %-10s %10.2f %10.2f %10.2f %s" $name $quantity $value $model_value \
-                    $difference [expr {$ok ? "" : "FAIL"}]]
+                set ok [expr {$direction eq "output" && [lsort -unique [dict values $measured]] eq "none"}]
+                set model_value [expr {$ok ? "untimed" : "timed"}]
             }
-            if {!$ok} {
-                incr failures
-            }
+            puts [format "%-18s %-10s %10s %10s %10s %s" $name constant held $model_value - [expr {$ok ? "" : "FAIL"}]]
+            incr failures [expr {!$ok}]
+            continue
         }
-        foreach {quantity value} $measured {
-            if {![dict exists $quantities $quantity]} {
-                puts [format "%-18s %-10s %10s %10s %10s FAIL" $name $quantity none $value -]
+        foreach quantity [lsort -unique [concat [dict keys $quantities] [dict keys $measured]]] {
+            set value [expr {[dict exists $quantities $quantity] ? [dict get $quantities $quantity] : "none"}]
+            set model_value [expr {[dict exists $measured $quantity] ? [dict get $measured $quantity] : "none"}]
+            if {$value eq "none" || $model_value eq "none"} {
+                puts [format "%-18s %-10s %10s %10s %10s FAIL" $name $quantity $value $model_value -]
                 incr failures
+                continue
             }
+            set difference [expr {$model_value - $value}]
+            set ok [expr {abs($difference) <= $limit_ps}]
+            set kind [lindex [split $quantity _] 0]
+            if {![dict exists $worst $kind] || abs($difference) > abs([lindex [dict get $worst $kind] 0])} {
+                dict set worst $kind [list $difference "$name $quantity"]
+            }
+            puts [format "%-18s %-10s %10.2f %10.2f %10.2f %s" $name $quantity $value $model_value \
+                $difference [expr {$ok ? "" : "FAIL"}]]
+            incr failures [expr {!$ok}]
+        }
+    }
+
+    set kinds {}
+    set overall {0.0 none}
+    foreach kind {setup hold max min} {
+        if {![dict exists $worst $kind]} {
+            lappend kinds "$kind none"
+            continue
+        }
+        lassign [dict get $worst $kind] difference row
+        lappend kinds [format "%s %.2f (%s)" $kind $difference $row]
+        if {abs($difference) >= abs([lindex $overall 0])} {
+            set overall [dict get $worst $kind]
         }
     }
     set result [expr {$failures == 0 ? "PASS" : "FAIL"}]
-    puts [format "%s liberty check at %s: %s against the block, worst difference %.2f ps (%s), limit %.1f ps, %d failing" \
-        $result $corner [file tail $model] $worst $worst_row $limit_ps $failures]
+    puts "worst difference by kind at $corner in $mode mode, ps: [join $kinds {, }]"
+    puts [format "%s liberty check at %s in %s mode: %s and %s against the block, worst difference %.2f ps (%s), limit %.1f ps, %d failing" \
+        $result $corner $mode [file tail [dict get $models early]] [file tail [dict get $models late]] \
+        {*}$overall $limit_ps $failures]
     return $failures
 }
 
-# block figures in openroad, the model in sta
+# block figures in openroad, the models in sta
 if {$corner ni {ss tt ff}} {
     cannot_measure "CHECK_CORNER must be ss, tt or ff"
+}
+if {$mode ni {func shift}} {
+    cannot_measure "CHECK_MODE must be func or shift"
 }
 if {$step eq "block"} {
     if {[catch block_step message]} {
