@@ -153,12 +153,29 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
-# clock tree
+# clock wire model
 # the platform estimates clock wires at 51 ohm/um, well above the M4 to M7
-# layers that they route on, and the builder would then pad the tree
-set_wire_rc -clock -layer M5
+# layers that they route on, and the builder would then pad the tree. the
+# trunk nets route on M4 and M5 in about equal parts, and extracted M5 runs
+# carry less than half the capacitance per um of M4 runs, so the values are
+# fitted per direction (M4 horizontal, M5 vertical) to the extracted clock
+# nets of a routed run. M5 is named first only for the via stack that the
+# estimate adds at every pin. leaf nets are estimated with the signal values
+# whatever is set here.
+proc clock_wire_rc {} {
+    set_wire_rc -clock -layer M5
+    set_wire_rc -clock -h_resistance 0.0195 -h_capacitance 0.2089 -v_resistance 0.0179 -v_capacitance 0.0939
+}
+
+# clock tree
+# obstruction-aware buffering merges the macros and blockages south of
+# y = 86 um into one obstruction that covers the whole south half, rows above
+# the notch included, and moves about a third of the buffers to its edges, up
+# to 40 um from their loads. buffers that land on a blockage are left to the
+# legaliser instead.
+clock_wire_rc
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
-    -sink_clustering_enable -repair_clock_nets -apply_ndr none
+    -sink_clustering_enable -repair_clock_nets -apply_ndr none -no_obstruction_aware
 
 # long leaf nets
 # a leaf net of 20 flops can span 45 um of resistive wire, which leaves 66 ps
@@ -191,10 +208,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "clock leaves split: $split_leaves"
 
+# the trim must see the wires of legal places, since legalisation after it
+# moves the buffers and leaf copies by up to 20 um
+detailed_placement
+
 # port budgets follow the tree
 set ::clock_tree_built 1
 design_settings
-set_wire_rc -clock -layer M5
+clock_wire_rc
 estimate_parasitics -placement
 
 # delay trim
