@@ -34,6 +34,7 @@ signoff: final views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
 	$(MAKE) clock_report || status=1; \
+	$(MAKE) path_classes || status=1; \
 	$(MAKE) check_liberty || status=1; \
 	$(MAKE) check_abutment || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_DIR)/6_final.v || status=1; \

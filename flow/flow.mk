@@ -14,7 +14,7 @@ export TMPDIR := /tmp
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 COMMON_TCL := flow/setup.tcl flow/settings.tcl constraints/cowbell_sch_func.sdc constraints/cowbell_sch_ports.sdc
 
-.PHONY: synth floorplan pdn place cts grt route eco final check_floorplan check_register_names clock_report flow_clean flow_always unit_cells
+.PHONY: synth floorplan pdn place cts grt route eco final check_floorplan check_register_names clock_report path_classes flow_clean flow_always unit_cells
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -118,6 +118,12 @@ check_register_names: $(FLOW_DIR)/1_synth.v
 
 check_floorplan: $(FLOW_DIR)/4_place.odb
 	CHECK_ODB=$(FLOW_DIR)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# worst setup path of each class on the final database
+path_classes:
+	@test -f $(FLOW_DIR)/6_final.odb || { echo "path_classes: FAIL, no $(FLOW_DIR)/6_final.odb"; exit 1; }
+	$(OPENROAD) -log $(FLOW_DIR)/6_final_classes.log scripts/path_classes.tcl > /dev/null
+	@cat $(FLOW_DIR)/6_final_classes.rpt
 
 # every corner is reported before the result counts
 clock_report: $(FLOW_DIR)/6_final.def
