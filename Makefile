@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/cowbell_sch.toml
 export TMPDIR := /tmp
 
-.PHONY: all model cases signoff-function signoff-early ci signoff clean
+.PHONY: all model cases signoff-function signoff-early ci signoff release handoff clean
 
 all: ci
 
@@ -32,7 +32,7 @@ ci: model cases bench xcheck signoff-function place check_register_names check_f
 # counts, the command's own first.
 signoff: final views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) clock_report || status=1; \
 	$(MAKE) path_classes || status=1; \
 	$(MAKE) check_liberty || status=1; \
@@ -42,6 +42,24 @@ signoff: final views
 	$(MAKE) check_register_names || status=1; \
 	$(MAKE) check_floorplan || status=1; \
 	exit $$status
+
+# release bars on the block that make signoff built; nothing may be open
+release:
+	@test -f build/flow/6_final.odb || { echo "release: FAIL, no build/flow/6_final.odb"; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) --release -j 8
+
+# the hand-off views that are committed, copied from the views just built;
+# sign-off's rebuilt check compares them with every later build
+HANDOFF_FILES := cowbell_sch.lef cowbell_sch_pins.csv \
+	$(foreach corner,ss tt ff,$(foreach model,early late shift_early shift_late,cowbell_sch_$(corner)_$(model).lib))
+
+handoff:
+	@mkdir -p handoff
+	@for file in $(HANDOFF_FILES); do \
+		test -f build/views/$$file || { echo "handoff: FAIL, no build/views/$$file"; exit 1; }; \
+		cp build/views/$$file handoff/$$file; \
+	done
+	@echo "handoff: $(words $(HANDOFF_FILES)) files copied from build/views"
 
 clean:
 	rm -rf build/flow build/bench build/signoff build/views build/scan

@@ -93,6 +93,23 @@ foreach net [dict keys $touched] {
 }
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $flow_dir/6_2_eco_drc.rpt -verbose 1
+
+# the router can still stop on a pin that has lost its access point
+# (DRT-1231), on an untouched net. the wires of every signal and clock net are
+# then destroyed and the block is routed again on its global routes.
+if {[catch {detailed_route -output_drc $flow_dir/6_2_eco_drc.rpt -verbose 1} message]} {
+    if {![string match *DRT-1231* $message]} {
+        error $message
+    }
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    puts "eco: the router stopped on a pin without access ($message), $rerouted nets routed again"
+    detailed_route -output_drc $flow_dir/6_2_eco_drc.rpt -verbose 1
+}
 global_connect
 write_db $flow_dir/6_2_eco.odb
