@@ -43,13 +43,17 @@ $(VIEWS_DIR)/$(TOP)_%_shift_early.lib $(VIEWS_DIR)/$(TOP)_%_shift_late.lib: $(VI
 $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/views.sum
 	$(VIEWS_ENV) $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/$(TOP)_lef.log flow/views_lef.tcl
 
-# final netlist, SDC and GDS, as the flow wrote them
+# final netlist, SDC and GDS, as the flow wrote them, and the SDC of each mode
 views_handoff:
 	@mkdir -p $(VIEWS_DIR)
 	@for suffix in $(VIEWS_FINAL); do \
 		test -f $(FLOW_DIR)/6_final.$$suffix || { echo "views: FAIL, no $(FLOW_DIR)/6_final.$$suffix"; exit 1; }; \
 		cmp -s $(FLOW_DIR)/6_final.$$suffix $(VIEWS_DIR)/$(TOP).$$suffix \
 			|| cp $(FLOW_DIR)/6_final.$$suffix $(VIEWS_DIR)/$(TOP).$$suffix; \
+	done
+	@for mode in func shift ports; do \
+		cmp -s constraints/$(TOP)_$$mode.sdc $(VIEWS_DIR)/$(TOP)_$$mode.sdc \
+			|| cp constraints/$(TOP)_$$mode.sdc $(VIEWS_DIR)/$(TOP)_$$mode.sdc; \
 	done
 
 # pin table of the final database
