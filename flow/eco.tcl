@@ -47,14 +47,16 @@ foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
     dict lappend bins [list [expr {$x / $bin_size}] [expr {$y / $bin_size}]] $inst
 }
-foreach inst $changed {
+proc touch_around {inst} {
     set box [$inst getBBox]
-    for {set bx [expr {([$box xMin] - $reach) / $bin_size - 1}]} {$bx <= ([$box xMax] + $reach) / $bin_size} {incr bx} {
-        for {set by [expr {([$box yMin] - $reach) / $bin_size - 1}]} {$by <= ([$box yMax] + $reach) / $bin_size} {incr by} {
-            if {![dict exists $bins [list $bx $by]]} {
+    set reach $::reach
+    set size $::bin_size
+    for {set bx [expr {([$box xMin] - $reach) / $size - 1}]} {$bx <= ([$box xMax] + $reach) / $size} {incr bx} {
+        for {set by [expr {([$box yMin] - $reach) / $size - 1}]} {$by <= ([$box yMax] + $reach) / $size} {incr by} {
+            if {![dict exists $::bins [list $bx $by]]} {
                 continue
             }
-            foreach neighbour [dict get $bins [list $bx $by]] {
+            foreach neighbour [dict get $::bins [list $bx $by]] {
                 if {[[$neighbour getMaster] isBlock]} {
                     continue
                 }
@@ -69,6 +71,23 @@ foreach inst $changed {
             }
         }
     }
+}
+foreach inst $changed {
+    touch_around $inst
+}
+
+# a net routed again must reach every one of its pins, and an untouched
+# neighbour's wires can cover the access of a pin far from any change
+# (DRT-1231 stopped run 12 on a flop's SE pin). the nets around every pin of
+# the nets so far are therefore routed again too.
+set around [dict create]
+foreach net [dict keys $touched] {
+    foreach iterm [$net getITerms] {
+        dict set around [$iterm getInst] 1
+    }
+}
+foreach inst [dict keys $around] {
+    touch_around $inst
 }
 
 # the signal nets at the router's last markers are routed again too
@@ -94,22 +113,6 @@ foreach net [dict keys $touched] {
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
 
-# the router can still stop on a pin that has lost its access point
-# (DRT-1231), on an untouched net. the wires of every signal and clock net are
-# then destroyed and the block is routed again on its global routes.
-if {[catch {detailed_route -output_drc $flow_dir/6_2_eco_drc.rpt -verbose 1} message]} {
-    if {![string match *DRT-1231* $message]} {
-        error $message
-    }
-    set rerouted 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr rerouted
-        }
-    }
-    puts "eco: the router stopped on a pin without access ($message), $rerouted nets routed again"
-    detailed_route -output_drc $flow_dir/6_2_eco_drc.rpt -verbose 1
-}
+detailed_route -output_drc $flow_dir/6_2_eco_drc.rpt -verbose 1
 global_connect
 write_db $flow_dir/6_2_eco.odb
