@@ -86,12 +86,12 @@ the grid is sized by the clusters. Ten clock buffers (0.2 mA) at d = s / 2 give:
      - 7.5 mV
      - 2.9 mV
      - 10.4 mV, 1.5%
-   * - 5.58 um
+   * - 5.57 um
      - 3.9 mV
      - 2.9 mV
      - 6.8 mV, 1.0%
 
-Run 10 measured 2.00% on VSS at that row of buffers, so the simple model is low by about a third; the 5.58 um spacing
+Run 10 measured 2.00% on VSS at that row of buffers, so the simple model is low by about a third; the 5.57 um spacing
 still leaves the cluster near 1.3% against the 2% limit. The second term of the table is the reason for the four-cut
 stacks: one more cut per layer would matter less than halving the spacing.
 
@@ -115,7 +115,7 @@ Grid
    * - M8
      - 0.24 um horizontal straps centred on rails of their own net, every 42 rows (11.34 um) for each net
    * - M9
-     - 0.6 um vertical straps in VDD and VSS pairs 1.2 um apart, at a pitch of 5.58 um (the leg width over nine)
+     - 0.6 um vertical straps in VDD and VSS pairs 1.2 um apart, at a pitch of 5.574 um (the leg width over nine)
    * - stacks
      - M2 to M9 at every crossing of a rail and an M9 strap of its net, M4 to M9 on the macros' supply pins, four cuts
        a via layer at a 0.114 um pitch
@@ -137,14 +137,34 @@ Integration
 
 The block's own drop, at most 2% of 0.7 V (14 mV) per rail, is measured from its M9 pins. The SoC's grid and package
 add their drop on top, so the SoC must hold every M9 pin of each instance within its own share of the supply budget,
-at the instance's current: 49.7 mA per rail at the workload (run 10), of which 16.7 mA feeds the SRAMs. The M9 straps
+at the instance's current: 48.1 mA per rail at the workload (run 11), of which 16.7 mA feeds the SRAMs. The M9 straps
 run the full height of the block at the pitch above, so bumps or an SoC grid on M9 or a pad layer above can land on
 any of them.
 
 Measured figures
 ----------------
 
-Run 10 gives 34.77 mW at the workload, of which 11.67 mW is macro power (the assumed figures and the views), 9.86 mW
-clock power and 0.92 mW leakage at TT. The static drop at that power is 6.36% on VSS and 2.56% on VDD, both at the
-foot of the south-east leg beside the notch, and misses the 2% limit. All of these are estimates, because the SRAM
-views are abstract and typical only.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 10 (grid of 10.8 um pairs)
+     - Run 11 (this grid)
+   * - power at the workload
+     - 34.77 mW
+     - 33.70 mW
+   * - drop VSS, worst pin
+     - 6.36%, clock delay buffer at the south-east leg's foot
+     - 0.79%, transpose buffer's supply pins
+   * - drop VDD, worst pin
+     - 2.56%, same place
+     - 0.83%, same place
+   * - drop VSS / VDD, worst standard cell
+     - 6.36% / 2.56%
+     - 0.33% / 0.39%
+
+The worst pins of run 11 are the transpose buffer's, which carry its assumed 0.8 mW through its M4 supply pins. The
+standard cells drop at most 0.39%, a third of what the cluster model of section Budget predicts for run 10's rows of
+clock buffers. The tree of run 11 was built without obstruction-aware buffering, which had drawn those rows, so part
+of the gain is the tree's rather than the grid's; the two were not separated. All of these are estimates, because the SRAM views are abstract and typical
+only, and the SRAM power is the specification's assumption.

@@ -248,24 +248,24 @@ across the units' boundaries:
    * - Quantity
      - Value
    * - A_sc, synthesised cells
-     - 7,224 um²
+     - 7,199 um²
    * - scan flop growth (9,998 flops)
      - 729 um²
    * - A_sc with scan and taps
-     - 8,098 um²
+     - 8,072 um²
    * - A_m, six macros
      - 5,170 um²
    * - A_k, halos and channels
-     - 2,215 um²
+     - 2,210 um²
    * - W x H
-     - 200.88 x 134.46 um (W = 1.494 H, rows of 0.27 um)
+     - 200.664 x 134.46 um (W = 1.492 H, rows of 0.27 um)
    * - notch
-     - 100.44 x 44.82 um
-   * - utilisation at the floorplan, placed
-     - 53.9%, 55.9% (run 3)
+     - 100.332 x 44.82 um
+   * - utilisation at the floorplan
+     - 53.9% (run 11)
 
-The width follows from the 54% target (200.7 um) and is snapped to the placement grid; the 183 um leg rule does not
-bind. The south-west channel between profiles 0 and 1 is 16.8 um wide. It is blocked for placement, since the legs'
+The width follows from the 54% target (200.5 um) and is snapped to the placement grid; the 183 um leg rule does not
+bind. The south-west channel between profiles 0 and 1 is 16.7 um wide. It is blocked for placement, since the legs'
 blocked boxes take in any gap under 14 um, and its pins need the tracks. A pocket of four rows is left at its foot
 between the two halos. The flips put both macros' clock pins there, over 80 um from the channel's mouth, and the
 pocket holds their clock buffers and gates. A soft blockage keeps other cells out of it during global placement. The
@@ -316,7 +316,9 @@ built from it. From the freeze on, an RTL change needs a reason from a report, a
 change and its reason are recorded in the run records. No result of the first full pass called for an RTL change: each
 fault it found lay in the flow.
 
-The outline that the 54% starting utilisation gives for the frozen RTL, from the floorplan stage of run 10:
+The outline that the 54% starting utilisation gives for the frozen RTL, from the floorplan stage of run 11. Run 10's
+synthesis, before the register names were kept, mapped 24 um² more cells and gave W = 200.88 um (27,010.3 um²
+bounding box), which set the outline goal of at most 27,011 um².
 
 .. list-table::
    :header-rows: 1
@@ -324,10 +326,10 @@ The outline that the 54% starting utilisation gives for the frozen RTL, from the
    * - Figure
      - Value
    * - width W, height H
-     - 200.88 um, 134.46 um
+     - 200.664 um, 134.46 um
    * - notch (W/2 x H/3, centred on the south edge)
-     - 100.44 um x 44.82 um
+     - 100.332 um x 44.82 um
    * - die area, without the notch
-     - 22,508.6 um² (27,010.3 um² bounding box)
+     - 22,484.4 um² (26,981.3 um² bounding box)
    * - standard-cell area it rests on
-     - 8,096.7 um² (7,222.7 um² synthesised, 728.9 um² of scan growth, the taps)
+     - 8,072.4 um² (7,198.7 um² synthesised, 728.9 um² of scan growth, the taps)

@@ -34,7 +34,7 @@ notch edge to their first stack (5.9 um for VDD). And every strap over the notch
 rail above the notch had no stack along its 100 um. Elsewhere the worst drop came from rows of ten or more BUFx12
 clock buffers between stacks 10.8 um apart.
 
-The M9 straps now come in VDD and VSS pairs 1.2 um apart at a 5.58 um pitch, the leg width over nine, so both notch
+The M9 straps now come in VDD and VSS pairs 1.2 um apart at a 5.574 um pitch, the leg width over nine, so both notch
 edges and both die edges fall midway between pairs and each leg foot has a strap of each net 1.6 and 3.4 um from the
 notch edge. Two rows above the notch are left out of the rows. The stacks take four cuts a via layer, which brings
 the M5 pads from 480 nm (an even multiple of 24 nm, M5.W.3) to 366 nm and the M7 pads to 374 nm. The pdn stage checks
@@ -195,4 +195,5 @@ Own scripts
      - PASS, 9,998 flops
 
 What was not run on run 11: the four-state run (RTL only, unchanged since run 10, run in CI), and ``signoff run
---release``. The sign-off DRC runs its deck on 59 of the die's 294 windows; DRCSEEDS.
+--release``. The sign-off DRC runs its deck on 59 of the die's 294 windows; two more draws (``--seed 1`` and ``--seed 2``) on run 11's layout also passed, so
+177 window draws in all were judged clean, not every window.

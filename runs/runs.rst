@@ -18,6 +18,7 @@ Run Stage reached          NUM_USERS WNS (ns) TNS (ns)   Hold (ns)    Overflow D
 9   sign-off, routed       48        +0.025   0          -0.012       0        0     63,729    9,164.6  924a3a8 (***)
 10  sign-off, full pass    48        +0.006   0          +0.003       0        0     64,272    9,239.9  0235fd2
 11  sign-off, closure      48        +0.003   0          +0.003       0        0     63,514    9,126.9  76c157e
+12  ECO stage (stopped)    48        +0.002   0          +0.004       0        n/a   63,718    n/r      a3160d7
 === ====================== ========= ======== ========== ============ ======== ===== ========= ======== ================
 
 (*) The RTL of that commit, with the flow scripts as they stood before they were first committed in ea1e4ed.
@@ -33,4 +34,5 @@ Records: `Run 1, trial synthesis <01_trial_synthesis.rst>`_, `Run 2, first place
 <02_first_placement.rst>`_, `Run 3, placement at the real clock <03_placement.rst>`_,
 `Runs 4 to 6, clock tree and routing <04_clock_tree_and_route.rst>`_, `Runs 7 and 8, clock tree rework
 <05_clock_tree_rework.rst>`_, `Run 9, first routed block and first full sign-off <06_first_signoff.rst>`_, `Run 10, first full pass
-<07_full_pass.rst>`_, `Run 11, closure of the grid, the tree and the register names <08_closure.rst>`_.
+<07_full_pass.rst>`_, `Run 11, closure of the grid, the tree and the register names <08_closure.rst>`_, `Run 12, clean
+build from a fresh clone <09_clean_build.rst>`_.

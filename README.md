@@ -10,67 +10,74 @@ macros in all).
 
 ![routed layout](runs/images/final.png)
 
-The block is **not signed off**. The first full pass (runs 7 to 10, RTL frozen at `f1b00d0`) takes it from RTL to a
-routed GDS, with a full `signoff run` in both modes whose misses are listed in `signoff/pending`. The figures below
-come from run 10, made with the flow of commit `0235fd2`, unless a row names another run.
+The block is **not signed off**. Run 11 (flow of commit `76c157e`, RTL frozen at `f1b00d0`), built on this
+checkout, passed every check of `signoff run` that judges the design, in both modes, and every own script: the power
+grid was redesigned (IR drop 0.79% and 0.83%, no judged DRC marker), the clock tree rebuilt (skew 44.7 ps at SS), the
+register names kept through synthesis, and the Liberty models split into early and late views. Its first verdict
+failed on the pending rows of run 10, under which nothing failed any more; with the rows removed, a run with
+`--release` on the same layout gave SIGNOFF FAIL on the `record` check only (28 passed). The clean build from a fresh clone that should sign the block off (run 12)
+stopped in the ECO stage and did not complete (see below), so release 1.0 has not been made. The figures below come
+from run 11.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Stream repeated east | exactly 3 cycles | 3 cycles in every cycle of every bench run | bench, all eleven runs |
+| Stream repeated east | exactly 3 cycles | 3 cycles in every cycle of every bench run | sign-off `bench`, eleven runs |
 | RTL against the model | bit for bit | every grant and status word equal in all eleven runs | sign-off `bench` |
 | Slot scheduled after the strobe | at most 2,000 cycles | 1,274 cycles | `test=workload` (`bench_slot_cycles`) |
-| Size | about 50,000 placed cells | 64,272 cells placed (58,986 synthesised) at `NUM_USERS` = 48 | run 10, sign-off `placement`, `size` |
-| Setup at SS, 5% OCV | 1.0172 ns (983.04 MHz) | WNS +6.3 ps (func), TNS 0; shift mode +8.99 ns | run 10, sign-off `slack` |
-| Hold at FF (and TT) | no violation | WNS +3.3 ps at FF, +9.2 ps at TT, after the ECO stage (run 9: -12.1 ps) | run 10, sign-off `slack` |
+| Size | about 50,000 placed cells (plan corrected to about 64,000 at 48 users, specification, Floorplan) | 63,514 cells placed (58,799 synthesised) | run 11, clock report |
+| Outline | at most 27,011 um² bounding box, 3:2 with a centred notch W/2 x H/3 | 200.664 x 134.46 um (26,981 um²), notch 100.332 x 44.82 um | run 11, sign-off `goals`, floorplan check |
+| Setup at SS, 5% OCV | 1.0172 ns (983.04 MHz) | WNS +2.5 ps (func), TNS 0; shift mode +8.99 ns | run 11, sign-off `slack` |
+| Hold at FF and TT | no violation | WNS +3.0 ps at FF, +7.8 ps at TT | run 11, sign-off `slack` |
 | Uncertainty, derates, port budgets | 30/10 ps, 5% OCV, 360/510 ps | as set in the SDC | sign-off `sdc` |
-| Clock insertion delay, skew | at most 350 ps, 80 ps | 328.3 ps and **88.9 ps (miss)** at SS; 226.6 ps and 77.0 ps at FF; clock-pin slew 59.5 ps at TT (sign-off `clocks` passes) | run 10, `scripts/clock_report.tcl` |
-| Starting utilisation | 54% | 53.9% at the floorplan | run 10 |
-| SLVT share | at most 35% of cells | 2.56% (1,647 of 64,272 cells) | run 10, `scripts/clock_report.tcl` |
-| Static IR drop | at most 2% per rail | **6.36% on VSS, 2.56% on VDD (miss)**, at 34.77 mW (estimate) | run 10, sign-off `ir` |
-| Scan | full scan, 8 chains | 9,998 flops in 8 chains of 1,249 and 1,250; shift simulation passes on the final netlist | `make scan-shift` |
-| Outline | 3:2 with a centred notch W/2 x H/3 | 200.88 x 134.46 um, notch 100.44 x 44.82 um | floorplan check 13 of 13 |
-| Liberty against the routed block | within 5 ps | **miss**: minimum clock-to-output up to 19.5 ps (SS), 13.5 (TT), 10.1 (FF); every other figure within 0.75 ps | run 10, `make check_liberty` |
-| Two abutted instances | setup and hold at SS and FF | setup +573.8 / +777.6 ps, hold +223.5 / +109.5 ps at SS / FF | run 10, `make check_abutment` |
+| Clock insertion delay, skew | at most 350 ps, 80 ps, at SS and FF | 281.4 ps and 44.7 ps at SS; 177.8 ps and 33.7 ps at FF; clock-pin slew 23.0 ps at TT | run 11, `scripts/clock_report.tcl` |
+| Starting utilisation | 54% | 53.9% at the floorplan | run 11 |
+| SLVT share | at most 35% of cells | 2.48% (1,573 of 63,514 cells) | run 11, `scripts/clock_report.tcl` |
+| Static IR drop | at most 2% per rail | 0.79% on VSS and 0.83% on VDD at the transpose buffer's pins, standard cells 0.33% and 0.39%, at 33.70 mW (estimate) | run 11, sign-off `ir` |
+| Scan | full scan, 8 chains | 9,998 flops in 8 chains of 1,249 and 1,250; shift simulation passes on the final netlist | run 11, `make scan-shift` |
+| Liberty against the routed block | within 5 ps | early and late models at SS, TT and FF in both modes, every figure within 0.73 ps | run 11, `make check_liberty` |
+| Two abutted instances | setup and hold at SS and FF | setup +583.8 / +777.6 ps, hold +176.7 / +82.7 ps at SS / FF | run 11, `make check_abutment` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | lines 100%, branches 99.4%; mutants 93.3% and 95.0% | sign-off `coverage`, `mutants` |
-| Routing, DRC, LVS | no violation | no overflow, 0 router violations, LVS passes; **DRC: 3,620 markers of M5.W.3 (miss)** | run 10, sign-off `routing`, `drc`, `lvs` |
-| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 25 checks pass; `rtl`, `ir`, `drc` fail | run 10 |
+| Routing, DRC, LVS | no violation | no overflow, 0 router violations, 0 judged DRC markers, LVS passes | run 11, sign-off `routing`, `drc`, `lvs` |
+| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: every check that judges the design passes; `record` fails (figures moved from run 10's record) | run 11 |
 
 Figures that rest on the SRAM views (paths through the macros, power, IR drop) are estimates, because the views are
 abstract and typical only.
 
 ## What is closed and what is open
 
-Closed: the specification, interface, integration notes and review table (DR-1 to DR-12, R-1 to R-11); the reference
-model and its eleven generated cases; the full RTL at 48 users, frozen; the self-checking testbench with coverage and
-mutants in CI; the constraints by mode; the flow from synthesis to GDS (scan, notched floorplan, power grid to M9,
-placement, clock tree with cloned gates and trimmed padding, global and detailed routing, an ECO stage on the routed
-block, fill, GDS and hand-off views); the floorplan check, the scan-shift simulation, the four-state run, the clock
-report, and the two checks on the views; CI (`make ci`, 12 minutes).
+Closed: the specification (size plan corrected unit by unit), interface, integration notes, power and IR drop
+derivation, review table; the reference model and its eleven cases; the frozen RTL; the self-checking testbench with
+coverage and mutants in CI; the constraints by mode; the flow from synthesis to GDS; the hand-off views (early and
+late Liberty per corner and mode, LEF, pin table, SPEF, SDC, netlist, GDS); the own scripts (floorplan check, pad check
+of the power grid, register names, scan-shift simulation, four-state run, clock report, Liberty check, abutment check,
+worst paths by class); CI (`make ci`). `signoff/pending` is empty: run 11 left nothing under its rows.
 
-Open, each with its figure and cause in `signoff/pending` and the run records:
+Open:
 
-- `rtl`: 105 registers of `u_matcher.fill_beam` and `fill_pair` are paired with the RTL under names that synthesis
-  gave to other bits; `equiv` against the synthesised netlist and `gatesim` on both netlists pass.
-- `drc`: 3,620 markers of M5.W.3 on the supply stacks under the 0.6 um M9 straps. The 0.8 um straps of run 9 broke
-  M7.W.2 instead; a width that both rules accept is still to be found.
-- `ir`: 6.36% on VSS and 2.56% on VDD at the foot of the south-east leg beside the notch (limit 2%).
-- Clock skew at SS, 88.9 ps against 80 ps (`scripts/clock_report.tcl`); insertion meets its limit at both corners.
-- Liberty against the block: the minimum clock-to-output misses 5 ps, because `write_timing_model` writes one table
-  per arc; the constant `scan_out` ports are counted as missing figures.
+- Release build. Run 12 (commit `a3160d7`, the scan order by clock gate added, from a fresh clone with an empty build
+  folder) stopped in the ECO stage on `DRT-1231` (a flop's SE pin without an access point). The same-session full
+  reroute then tried (commit `fa5b2d3`) ended with 2,427 violations, so it was removed; the ECO stage now reroutes
+  the nets around every pin of a rerouted net (commit `8d3ae2b`), which was not yet seen through to the end of a
+  run when these figures were written. Release 1.0, `signoff run --release` and the committed hand-off views under
+  `handoff/` wait for a completed clean build.
+- `record`: run 11's power (33.70 mW) and wire length (366,120 um) moved more than 2% from run 10's recorded figures.
+- The scan order by clock gate took the tree stage's hold buffers from 3,742 to 2,163 on run 10's placement and
+  global route to 1,859 buffers in run 12 (against 4,130 in run 11), but no routed run with it has finished.
+- Setup margin is thin: +2.5 ps at SS on the `carrier_id` strap into the parser and counters, hold +3.0 ps at FF.
+- The sign-off DRC judges a sample of 59 of 294 windows a draw; three draws on run 11 passed, not every window.
 - Profile entries 1 to 7 are stored but no port shows them, so no bench can check them; three mutants survive for the
   same kind of reason (specification, Verification).
-- `make signoff` from a clean checkout has not been run as one command; its stages were each run on this checkout.
-- The 5 ps Liberty target and the DRC, IR and skew misses stand as listed; no target was relaxed.
 
 ## Hand-off
 
-`make signoff` writes the hand-off views into `build/views/`: the GDS, the LEF abstract with the notch open, Liberty
-models at SS, TT and FF (one corner a session, written with inputs undriven and outputs unloaded), the final netlist,
-the SDC and the SPEF. The pin order is in `flow/stream_pins.txt` and the interface specification; the assumed SRAM
-power (1.5 mW per fakeram_256x128, 0.8 mW per fakeram7_128x64 and fakeregfile_64x64) is in the locked limits and the
-power notes.
+`make views` (part of `make signoff`) writes the hand-off views into `build/views/` from the final database: the GDS,
+the LEF abstract with the notch open, early and late Liberty models at SS, TT and FF in functional and scan-shift
+mode (read with `read_liberty -min` and `-max`), the final netlist, the SPEF of each corner, the SDC of each mode and
+the pin table (`cowbell_sch_pins.csv`, written by `scripts/pin_table.tcl`). The integration notes give what chip
+integration needs, with the figures of each run; the assumed SRAM power (1.5 mW per fakeram_256x128, 0.8 mW per
+fakeram7_128x64 and fakeregfile_64x64) is in the locked limits and the power notes.
 
 ## Layout of the repository
 
@@ -102,6 +109,7 @@ installed under `$FLOW_HOME/platforms/asap7`, and the `signoff` command, which i
 | `make -f flow/flow.mk final` | clock tree, global and detailed route, ECO stage, fillers, DEF, netlist, SPEF and GDS (`6_final.*`) |
 | `make -f flow/flow.mk clock_report` | clock insertion delay, skew and SLVT share against their limits, at SS and FF |
 | `make -f flow/flow.mk views check_liberty check_abutment` | hand-off views, Liberty against the routed block, two abutted instances |
+| `make -f flow/flow.mk path_classes check_register_names` | worst setup path by class on the final database; RTL names of the arrays' flops |
 | `make signoff` | every stage from a clean checkout to GDS and views, then the full `signoff run` and every own script |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the committed files.
