@@ -28,8 +28,14 @@ stopped at 2,427 violations (1,163 shorts, 937 end-of-line keep-outs, 172 spacin
 bands. That fallback was removed. The ECO stage of commit ``8d3ae2b`` instead routes again the nets around every pin
 of every net that it routes again, which took in 40,858 of the block's nets on run 12's database.
 
+Continued once more from the ECO stage in the same clone with that commit, the ECO stage routed the 40,858 nets
+again in 23 minutes to 0 violations (peak 21.3 GB). Before the ECO the routed block read setup +20 ps at SS and hold
+0 ps at FF with its extracted parasitics.
+
 Result
 ------
 
-No final database, views or sign-off verdict came from run 12 before the work stopped. The release, the committed
+The run was still in its final stage when the work stopped, so no final database, views or sign-off verdict came
+from run 12. Since the clone was continued twice after a change to the ECO stage, it would not have counted as one
+clean build in any case. The release, the committed
 hand-off views and the renewed record wait for a clean build that completes.

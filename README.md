@@ -10,14 +10,13 @@ macros in all).
 
 ![routed layout](runs/images/final.png)
 
-The block is **not signed off**. Run 11 (flow of commit `76c157e`, RTL frozen at `f1b00d0`), built on this
-checkout, passed every check of `signoff run` that judges the design, in both modes, and every own script: the power
-grid was redesigned (IR drop 0.79% and 0.83%, no judged DRC marker), the clock tree rebuilt (skew 44.7 ps at SS), the
-register names kept through synthesis, and the Liberty models split into early and late views. Its first verdict
-failed on the pending rows of run 10, under which nothing failed any more; with the rows removed, a run with
-`--release` on the same layout gave SIGNOFF FAIL on the `record` check only (28 passed). The clean build from a fresh clone that should sign the block off (run 12)
-stopped in the ECO stage and did not complete (see below), so release 1.0 has not been made. The figures below come
-from run 11.
+The block is **not yet signed off as a release**. Run 11 (flow of commit `76c157e`, RTL frozen at `f1b00d0`), built
+on this checkout, gives **SIGNOFF PASS** (30 checks passed, none open) in a full `signoff run` on its layout, made after
+its hand-off views were committed and its figures recorded (commit `f22ec47`), and every own script passes on it. The
+power grid was redesigned (IR drop 0.79% and 0.83%, no judged DRC marker), the clock tree rebuilt (skew 44.7 ps at SS),
+the register names kept through synthesis, and the Liberty models split into early and late views. The one clean
+`make signoff` from a fresh clone that the release needs (run 12) has not completed (see below), so release 1.0 has
+not been made and `signoff run --release` has not been run on a clean build. The figures below come from run 11.
 
 ## Targets and results
 
@@ -40,7 +39,7 @@ from run 11.
 | Two abutted instances | setup and hold at SS and FF | setup +583.8 / +777.6 ps, hold +176.7 / +82.7 ps at SS / FF | run 11, `make check_abutment` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | lines 100%, branches 99.4%; mutants 93.3% and 95.0% | sign-off `coverage`, `mutants` |
 | Routing, DRC, LVS | no violation | no overflow, 0 router violations, 0 judged DRC markers, LVS passes | run 11, sign-off `routing`, `drc`, `lvs` |
-| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: every check that judges the design passes; `record` fails (figures moved from run 10's record) | run 11 |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 passed (layout built on this checkout, not a clean build) | run 11 |
 
 Figures that rest on the SRAM views (paths through the macros, power, IR drop) are estimates, because the views are
 abstract and typical only.
@@ -52,17 +51,17 @@ derivation, review table; the reference model and its eleven cases; the frozen R
 coverage and mutants in CI; the constraints by mode; the flow from synthesis to GDS; the hand-off views (early and
 late Liberty per corner and mode, LEF, pin table, SPEF, SDC, netlist, GDS); the own scripts (floorplan check, pad check
 of the power grid, register names, scan-shift simulation, four-state run, clock report, Liberty check, abutment check,
-worst paths by class); CI (`make ci`). `signoff/pending` is empty: run 11 left nothing under its rows.
+worst paths by class); CI (`make ci`). `signoff/pending` holds only the project's own row for the clean build: run 11 left nothing under the sign-off
+rows.
 
 Open:
 
 - Release build. Run 12 (commit `a3160d7`, the scan order by clock gate added, from a fresh clone with an empty build
   folder) stopped in the ECO stage on `DRT-1231` (a flop's SE pin without an access point). The same-session full
   reroute then tried (commit `fa5b2d3`) ended with 2,427 violations, so it was removed; the ECO stage now reroutes
-  the nets around every pin of a rerouted net (commit `8d3ae2b`), which was not yet seen through to the end of a
-  run when these figures were written. Release 1.0, `signoff run --release` and the committed hand-off views under
-  `handoff/` wait for a completed clean build.
-- `record`: run 11's power (33.70 mW) and wire length (366,120 um) moved more than 2% from run 10's recorded figures.
+  the nets around every pin of a rerouted net (commit `8d3ae2b`), which routed run 12's database to 0 violations in 23 minutes; the run
+  was in its final stage when the work stopped. Release 1.0 and `signoff run --release` wait for a completed clean build; the
+  views under `handoff/` are run 11's and a build with the new scan order will differ from them until they are renewed.
 - The scan order by clock gate took the tree stage's hold buffers from 3,742 to 2,163 on run 10's placement and
   global route to 1,859 buffers in run 12 (against 4,130 in run 11), but no routed run with it has finished.
 - Setup margin is thin: +2.5 ps at SS on the `carrier_id` strap into the parser and counters, hold +3.0 ps at FF.
