@@ -197,3 +197,17 @@ Own scripts
 What was not run on run 11: the four-state run (RTL only, unchanged since run 10, run in CI), and ``signoff run
 --release``. The sign-off DRC runs its deck on 59 of the die's 294 windows; two more draws (``--seed 1`` and ``--seed 2``) on run 11's layout also passed, so
 177 window draws in all were judged clean, not every window.
+
+Sign-off after the record
+-------------------------
+
+With the pending rows removed, the figures recorded (``signoff run --record``) and run 11's views committed under
+``handoff/`` (commit ``f22ec47``), a full ``signoff run`` on run 11's layout gave:
+
+.. code-block:: text
+
+   PASS  rebuilt      14 of 14 items passed
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS cowbell_sch: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The layout was built on this checkout, not from a fresh clone, so it is not the release build (run 12).
