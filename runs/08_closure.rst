@@ -206,7 +206,7 @@ With the pending rows removed, the figures recorded (``signoff run --record``) a
 
 .. code-block:: text
 
-   PASS  rebuilt      14 of 14 items passed
+   PASS  rebuilt      14 of 14 items passed, 1 s
    PASS  record       15 of 15 items passed, 0 s
    SIGNOFF PASS cowbell_sch: 30 passed; not applicable: frozen, antenna, levels, faults
 
