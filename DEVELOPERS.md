@@ -15,7 +15,7 @@ checkout laid anew over a kept build folder redoes only the stages whose scripts
 
 A sign-off run starts from a fresh clone in a folder of its own, with `build/` linked to an empty folder:
 
-    git clone <repository> /work/clean && cd /work/clean
+    git clone <repository> cowbell-clean && cd cowbell-clean
     mkdir -p /var/cache/cowbell/clean/build && ln -sfn /var/cache/cowbell/clean/build build
     make signoff THREADS=7
 
