@@ -19,7 +19,11 @@ foreach inst [$block getInsts] {
     dict set places [$inst getName] [$inst getLocation]
 }
 global_route -start_incremental
-repair_design
+# repair_design judges slew at one corner of the two loaded. in run 13 it left
+# a BUFx10 net of 73 loads at 309 ps at SS and 327 ps at FF (limit 320 at
+# both), which only a session with FF alone showed. a margin of 10% on the
+# limit covers the 6% by which FF exceeded SS on that net.
+repair_design -slew_margin 10
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 detailed_placement
