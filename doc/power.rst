@@ -137,7 +137,7 @@ Integration
 
 The block's own drop, at most 2% of 0.7 V (14 mV) per rail, is measured from its M9 pins. The SoC's grid and package
 add their drop on top, so the SoC must hold every M9 pin of each instance within its own share of the supply budget,
-at the instance's current: 48.1 mA per rail at the workload (run 11), of which 16.7 mA feeds the SRAMs. The M9 straps
+at the instance's current: 48.0 mA per rail at the workload (run 16, 33.60 mW), of which 16.7 mA feeds the SRAMs. The M9 straps
 run the full height of the block at the pitch above, so bumps or an SoC grid on M9 or a pad layer above can land on
 any of them.
 
@@ -150,18 +150,23 @@ Measured figures
    * - Figure
      - Run 10 (grid of 10.8 um pairs)
      - Run 11 (this grid)
+     - Run 16 (this grid, release build)
    * - power at the workload
      - 34.77 mW
      - 33.70 mW
+     - 33.60 mW
    * - drop VSS, worst pin
      - 6.36%, clock delay buffer at the south-east leg's foot
+     - 0.79%, transpose buffer's supply pins
      - 0.79%, transpose buffer's supply pins
    * - drop VDD, worst pin
      - 2.56%, same place
      - 0.83%, same place
+     - 0.83%, same place
    * - drop VSS / VDD, worst standard cell
      - 6.36% / 2.56%
      - 0.33% / 0.39%
+     - 0.36% / 0.39%
 
 The worst pins of run 11 are the transpose buffer's, which carry its assumed 0.8 mW through its M4 supply pins. The
 standard cells drop at most 0.39%, a third of what the cluster model of section Budget predicts for run 10's rows of

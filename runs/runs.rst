@@ -19,6 +19,10 @@ Run Stage reached          NUM_USERS WNS (ns) TNS (ns)   Hold (ns)    Overflow D
 10  sign-off, full pass    48        +0.006   0          +0.003       0        0     64,272    9,239.9  0235fd2
 11  sign-off, closure      48        +0.003   0          +0.003       0        0     63,514    9,126.9  76c157e
 12  ECO stage (stopped)    48        +0.002   0          +0.004       0        n/a   63,718    n/r      a3160d7
+13  sign-off, FF slew      48        +0.003   0          +0.003       0        0     n/r       n/r      ece77da (****)
+14  sign-off, views        48        +0.002   0          +0.002       0        0     61,178    8,889.2  4950851
+15  clean build            48        +0.002   0          +0.002       0        0     61,178    8,889.2  4950851
+16  release build          48        +0.002   0          +0.002       0        0     61,178    8,889.2  81120f4
 === ====================== ========= ======== ========== ============ ======== ===== ========= ======== ================
 
 (*) The RTL of that commit, with the flow scripts as they stood before they were first committed in ea1e4ed.
@@ -28,6 +32,9 @@ violations. Timing was not measured.
 
 (***) With the final stage's report fix of 5603d97. Cells and area from sign-off's placement check, without fillers
 and taps. From run 9 on, the DRC column counts the router's violations; sign-off's own DRC figures are in the records.
+
+(****) Slack from the flow's final report; the sign-off of run 13 was overwritten by run 14's in the same clone.
+
 n/r: not recorded.
 
 Records: `Run 1, trial synthesis <01_trial_synthesis.rst>`_, `Run 2, first placement
@@ -35,4 +42,5 @@ Records: `Run 1, trial synthesis <01_trial_synthesis.rst>`_, `Run 2, first place
 `Runs 4 to 6, clock tree and routing <04_clock_tree_and_route.rst>`_, `Runs 7 and 8, clock tree rework
 <05_clock_tree_rework.rst>`_, `Run 9, first routed block and first full sign-off <06_first_signoff.rst>`_, `Run 10, first full pass
 <07_full_pass.rst>`_, `Run 11, closure of the grid, the tree and the register names <08_closure.rst>`_, `Run 12, clean
-build from a fresh clone <09_clean_build.rst>`_.
+build from a fresh clone <09_clean_build.rst>`_, `Runs 13 to 16, from the ECO stage to the release build
+<10_release.rst>`_.

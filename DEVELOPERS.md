@@ -20,10 +20,12 @@ A sign-off run starts from a fresh clone in a folder of its own, with `build/` l
     make signoff THREADS=7
 
 It rebuilds every result from committed files: synthesis, the flow to GDS, the hand-off views, the full `signoff run`
-and every own script. It takes about three hours on 15 cores and needs about 20 GB of memory at its peak (detailed
-routing); two such runs fit side by side.
+and every own script. Run 15 took 2 h 05 min with 7 threads, beside another run, and peaked at 26.6 GB (the ECO
+stage, which routes about 43,000 nets again); detailed routing peaks at about 20 GB. Two such runs fit side by side in
+48 GB as long as one's ECO stage does not meet the other's detailed routing at its peak.
 
 ## Threads and memory
 
-Pin the thread count (`THREADS`, default 4): runs with the same count repeat exactly. Detailed routing peaks at about
-18 GB with 7 threads.
+Pin the thread count (`THREADS`, default 4): runs with the same count repeat exactly. Runs 14 and 15 (7 threads, one
+carried on from the ECO stage, one from a fresh clone) gave databases with the same SHA-256 at every stage and equal
+hand-off views. Runs with different counts were not compared.

@@ -10,36 +10,41 @@ macros in all).
 
 ![routed layout](runs/images/final.png)
 
-The block is **not yet signed off as a release**. Run 11 (flow of commit `76c157e`, RTL frozen at `f1b00d0`), built
-on this checkout, gives **SIGNOFF PASS** (30 checks passed, none open) in a full `signoff run` on its layout, made after
-its hand-off views were committed and its figures recorded (commit `f22ec47`), and every own script passes on it. The
-power grid was redesigned (IR drop 0.79% and 0.83%, no judged DRC marker), the clock tree rebuilt (skew 44.7 ps at SS),
-the register names kept through synthesis, and the Liberty models split into early and late views. The one clean
-`make signoff` from a fresh clone that the release needs (run 12) has not completed (see below), so release 1.0 has
-not been made and `signoff run --release` has not been run on a clean build. The figures below come from run 11.
+The release run (`make release`, `signoff run --release`) on run 16's build is pending at this commit.
+Run 16 is the release build: `make signoff THREADS=7` in a fresh clone of commit `81120f4`, with
+`build/` linked to an empty folder, rebuilt every result from the committed files (synthesis, the flow to GDS with its
+ECO stage, the hand-off views), then ran the full `signoff run` and every own script. It gave **SIGNOFF PASS** (30
+checks passed; not applicable: frozen, antenna, levels, faults) and every own script passed: clock report at SS and
+FF, worst paths by class, Liberty check, abutment check, scan-shift simulation, four-state run, register names and the
+floorplan check. It took 2 h 02 min of wall time with 7 threads and peaked at 26.5 GB (`/usr/bin/time -v`). The views it built equal the ones committed under `handoff/` (sign-off `rebuilt`), and its
+figures equal the record in `runs/signoff.csv` (sign-off `record`). Run 15, a clean build of the same flow, gave the
+same databases stage by stage (runs/10_release.rst).
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
+Figures from run 16 (fresh clone of commit `81120f4`, flow of `4950851`, RTL frozen at `f1b00d0`), unless a row names another run.
+
+| Target | Limit | Measured | Source |
 |---|---|---|---|
 | Stream repeated east | exactly 3 cycles | 3 cycles in every cycle of every bench run | sign-off `bench`, eleven runs |
 | RTL against the model | bit for bit | every grant and status word equal in all eleven runs | sign-off `bench` |
 | Slot scheduled after the strobe | at most 2,000 cycles | 1,274 cycles | `test=workload` (`bench_slot_cycles`) |
-| Size | about 50,000 placed cells (plan corrected to about 64,000 at 48 users, specification, Floorplan) | 63,514 cells placed (58,799 synthesised) | run 11, clock report |
-| Outline | at most 27,011 um² bounding box, 3:2 with a centred notch W/2 x H/3 | 200.664 x 134.46 um (26,981 um²), notch 100.332 x 44.82 um | run 11, sign-off `goals`, floorplan check |
-| Setup at SS, 5% OCV | 1.0172 ns (983.04 MHz) | WNS +2.5 ps (func), TNS 0; shift mode +8.99 ns | run 11, sign-off `slack` |
-| Hold at FF and TT | no violation | WNS +3.0 ps at FF, +7.8 ps at TT | run 11, sign-off `slack` |
+| Size | about 50,000 placed cells (plan corrected to about 64,000 at 48 users, specification, Floorplan) | 61,178 cells placed (58,799 synthesised) | sign-off `placement` |
+| Outline | at most 27,011 um² bounding box, 3:2 with a centred notch W/2 x H/3 | 200.664 x 134.46 um (26,981 um²), notch 100.332 x 44.82 um | sign-off `goals`, floorplan check |
+| Setup at SS, 5% OCV | 1.0172 ns (983.04 MHz) | WNS +2.2 ps (func), TNS 0; shift mode +8.99 ns | sign-off `slack` |
+| Hold at FF and TT | no violation | WNS +2.5 ps at FF, +10.8 ps at TT | sign-off `slack` |
+| Slew and capacitance | Liberty limits at SS, TT and FF | worst slew 269 ps at SS and 241 ps at FF (limit 320 ps) | sign-off `electrical` |
 | Uncertainty, derates, port budgets | 30/10 ps, 5% OCV, 360/510 ps | as set in the SDC | sign-off `sdc` |
-| Clock insertion delay, skew | at most 350 ps, 80 ps, at SS and FF | 281.4 ps and 44.7 ps at SS; 177.8 ps and 33.7 ps at FF; clock-pin slew 23.0 ps at TT | run 11, `scripts/clock_report.tcl` |
-| Starting utilisation | 54% | 53.9% at the floorplan | run 11 |
-| SLVT share | at most 35% of cells | 2.48% (1,573 of 63,514 cells) | run 11, `scripts/clock_report.tcl` |
-| Static IR drop | at most 2% per rail | 0.79% on VSS and 0.83% on VDD at the transpose buffer's pins, standard cells 0.33% and 0.39%, at 33.70 mW (estimate) | run 11, sign-off `ir` |
-| Scan | full scan, 8 chains | 9,998 flops in 8 chains of 1,249 and 1,250; shift simulation passes on the final netlist | run 11, `make scan-shift` |
-| Liberty against the routed block | within 5 ps | early and late models at SS, TT and FF in both modes, every figure within 0.73 ps | run 11, `make check_liberty` |
-| Two abutted instances | setup and hold at SS and FF | setup +583.8 / +777.6 ps, hold +176.7 / +82.7 ps at SS / FF | run 11, `make check_abutment` |
+| Clock insertion delay, skew | at most 350 ps, 80 ps, at SS and FF | 278.95 ps and 45.16 ps at SS; 176.15 ps and 34.03 ps at FF; clock-pin slew 23.9 ps | `scripts/clock_report.tcl`; sign-off `clocks` |
+| Starting utilisation | 54% | 53.9% at the floorplan | floorplan stage |
+| SLVT share | at most 35% of cells | 2.57% (1,575 of 61,178 cells) | `scripts/clock_report.tcl` |
+| Static IR drop | at most 2% per rail | 0.79% on VSS and 0.83% on VDD at the transpose buffer's pins, at 33.60 mW (estimate) | sign-off `ir` |
+| Scan | full scan, 8 chains | 9,998 flops in 8 chains of 1,249 and 1,250; shift simulation passes on the final netlist | `make scan-shift` |
+| Liberty against the routed block | within 5 ps | early and late models at SS, TT and FF in both modes, every figure within 0.76 ps | `make check_liberty` |
+| Two abutted instances | setup and hold at SS and FF | setup +590.2 / +779.5 ps, hold +216.1 / +107.0 ps at SS / FF | `make check_abutment` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | lines 100%, branches 99.4%; mutants 93.3% and 95.0% | sign-off `coverage`, `mutants` |
-| Routing, DRC, LVS | no violation | no overflow, 0 router violations, 0 judged DRC markers, LVS passes | run 11, sign-off `routing`, `drc`, `lvs` |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 passed (layout built on this checkout, not a clean build) | run 11 |
+| Routing, DRC, LVS | no violation | no overflow, 0 router violations, 0 judged DRC markers, LVS passes | sign-off `routing`, `drc`, `lvs` |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 passed, from a clean build | `make signoff` |
 
 Figures that rest on the SRAM views (paths through the macros, power, IR drop) are estimates, because the views are
 abstract and typical only.
@@ -48,26 +53,25 @@ abstract and typical only.
 
 Closed: the specification (size plan corrected unit by unit), interface, integration notes, power and IR drop
 derivation, review table; the reference model and its eleven cases; the frozen RTL; the self-checking testbench with
-coverage and mutants in CI; the constraints by mode; the flow from synthesis to GDS; the hand-off views (early and
-late Liberty per corner and mode, LEF, pin table, SPEF, SDC, netlist, GDS); the own scripts (floorplan check, pad check
-of the power grid, register names, scan-shift simulation, four-state run, clock report, Liberty check, abutment check,
-worst paths by class); CI (`make ci`). `signoff/pending` holds only the project's own row for the clean build: run 11 left nothing under the sign-off
-rows.
+coverage and mutants in CI; the constraints by mode; the flow from synthesis to GDS with its scripted ECO stage; the
+hand-off views (early and late Liberty per corner and mode, LEF, pin table, SPEF, SDC, netlist, GDS), with the LEF,
+the Liberty models and the pin table committed under `handoff/` and compared with the views of each build by the
+sign-off `rebuilt` check; the own scripts (floorplan check, pad check of the power grid, register names, scan-shift
+simulation, four-state run, clock report, Liberty check, abutment check, worst paths by class); CI (`make ci`).
+`signoff/pending` is empty: run 16 left nothing open.
 
-Open:
+Open, and weaknesses known:
 
-- Release build. Run 12 (commit `a3160d7`, the scan order by clock gate added, from a fresh clone with an empty build
-  folder) stopped in the ECO stage on `DRT-1231` (a flop's SE pin without an access point). The same-session full
-  reroute then tried (commit `fa5b2d3`) ended with 2,427 violations, so it was removed; the ECO stage now reroutes
-  the nets around every pin of a rerouted net (commit `8d3ae2b`), which routed run 12's database to 0 violations in 23 minutes; the run
-  was in its final stage when the work stopped. Release 1.0 and `signoff run --release` wait for a completed clean build; the
-  views under `handoff/` are run 11's and a build with the new scan order will differ from them until they are renewed.
-- The scan order by clock gate took the tree stage's hold buffers from 3,742 to 2,163 on run 10's placement and
-  global route to 1,859 buffers in run 12 (against 4,130 in run 11), but no routed run with it has finished.
-- Setup margin is thin: +2.5 ps at SS on the `carrier_id` strap into the parser and counters, hold +3.0 ps at FF.
-- The sign-off DRC judges a sample of 59 of 294 windows a draw; three draws on run 11 passed, not every window.
+- Margins are thin: setup +2.2 ps at SS on the rate history's write data into its SRAM (a path through a
+  typical-only SRAM view, so an estimate), hold +2.5 ps at FF. Flat timing of four abutted instances with their SPEF
+  was not run; a block's internal hold can read a few ps worse there (integration notes, Margins inside the block).
+- The block places 61,178 cells against the requirements' estimate of about 50,000; the specification's corrected
+  plan (about 64,000 at 48 users) explains the gap unit by unit, and 50,000 is not reached without cutting function.
+- The sign-off DRC judges a sample of 59 of 294 windows a draw. Run 16's draw and four more draws on the identical layout of run 14 (`--seed` 2 to 5) passed; how many distinct windows the five draws covered was not counted, so not every window has been judged.
 - Profile entries 1 to 7 are stored but no port shows them, so no bench can check them; three mutants survive for the
   same kind of reason (specification, Verification).
+- Power, IR drop and the paths through the SRAMs rest on the SRAMs' abstract, typical-only views and on the
+  specification's assumed SRAM power, so they are estimates.
 
 ## Hand-off
 
