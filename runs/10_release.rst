@@ -176,3 +176,26 @@ The Liberty check passed at SS, TT and FF in both modes, the worst difference ov
 minimum clock-to-output of ``grant_data[9]``). The sign-off DRC judged its draw of 59 of the 294 windows; four more
 draws on run 14's layout (``signoff run --only drc --seed`` 2 to 5, each with its own ``--out``), whose database is
 identical, passed too. How many distinct windows the five draws covered was not counted.
+
+Release run
+-----------
+
+``make release`` (``signoff run signoff/cowbell_sch.toml --release -j 8``) on run 16's build, in the same clone
+brought to ``fed36ea`` (which adds the records of runs 13 to 16 and empties ``signoff/pending``; no input of the flow
+changed), took 13 min 05 s:
+
+.. code-block:: text
+
+   PASS  rebuilt      14 of 14 items passed, 1 s
+   PASS  drc          3 of 3 items passed, 662 s
+   PASS  ir           2 of 2 items passed, 663 s
+   PASS  mutants      2 of 2 items passed, 731 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS cowbell_sch: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its report gives the verdict ``SIGNOFF PASS`` with the release flag set and no check left unrun. Release 1.0 of
+``cowbell_sch`` is this build: the flow of ``4950851``, the RTL of ``f1b00d0``, and the hand-off views committed in
+``81120f4``.

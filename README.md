@@ -10,7 +10,9 @@ macros in all).
 
 ![routed layout](runs/images/final.png)
 
-The release run (`make release`, `signoff run --release`) on run 16's build is pending at this commit.
+**Release 1.0 is signed off.** `signoff run signoff/cowbell_sch.toml --release` (`make release`) on run 16's build, with
+the checkout at commit `fed36ea` (run 16's commit `81120f4` plus its records and an empty `signoff/pending`), gave
+**SIGNOFF PASS** under the release bars (30 passed; not applicable: frozen, antenna, levels, faults) in 13 min.
 Run 16 is the release build: `make signoff THREADS=7` in a fresh clone of commit `81120f4`, with
 `build/` linked to an empty folder, rebuilt every result from the committed files (synthesis, the flow to GDS with its
 ECO stage, the hand-off views), then ran the full `signoff run` and every own script. It gave **SIGNOFF PASS** (30
@@ -22,7 +24,7 @@ same databases stage by stage (runs/10_release.rst).
 
 ## Targets and results
 
-Figures from run 16 (fresh clone of commit `81120f4`, flow of `4950851`, RTL frozen at `f1b00d0`), unless a row names another run.
+Figures from run 16, the release build (fresh clone of commit `81120f4`, flow of `4950851`, RTL frozen at `f1b00d0`), unless a row names another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
