@@ -182,7 +182,7 @@ Release run
 
 ``make release`` (``signoff run signoff/cowbell_sch.toml --release -j 8``) on run 16's build, in the same clone
 brought to ``fed36ea`` (which adds the records of runs 13 to 16 and empties ``signoff/pending``; no input of the flow
-changed), took 13 min 05 s:
+changed), took 12 min 24 s of wall time:
 
 .. code-block:: text
 

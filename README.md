@@ -12,7 +12,7 @@ macros in all).
 
 **Release 1.0 is signed off.** `signoff run signoff/cowbell_sch.toml --release` (`make release`) on run 16's build, with
 the checkout at commit `fed36ea` (run 16's commit `81120f4` plus its records and an empty `signoff/pending`), gave
-**SIGNOFF PASS** under the release bars (30 passed; not applicable: frozen, antenna, levels, faults) in 13 min.
+**SIGNOFF PASS** under the release bars (30 passed; not applicable: frozen, antenna, levels, faults) in 12 min 24 s.
 Run 16 is the release build: `make signoff THREADS=7` in a fresh clone of commit `81120f4`, with
 `build/` linked to an empty folder, rebuilt every result from the committed files (synthesis, the flow to GDS with its
 ECO stage, the hand-off views), then ran the full `signoff run` and every own script. It gave **SIGNOFF PASS** (30
