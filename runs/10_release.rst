@@ -199,3 +199,11 @@ changed), took 12 min 24 s of wall time:
 Its report gives the verdict ``SIGNOFF PASS`` with the release flag set and no check left unrun. Release 1.0 of
 ``cowbell_sch`` is this build: the flow of ``4950851``, the RTL of ``f1b00d0``, and the hand-off views committed in
 ``81120f4``.
+
+Drop maps of run 16 (``scripts/drop_map.py`` on the sign-off ``ir`` check's instance voltages; blue none, red at the
+2% limit; north up): worst 0.79% on VSS and 0.83% on VDD, both at the transpose buffer's pins, no bin over 2%.
+
+.. image:: images/run16_drop_VSS.png
+   :width: 45%
+.. image:: images/run16_drop_VDD.png
+   :width: 45%
