@@ -167,7 +167,10 @@ set utilisation_width $high
 
 # each leg holds two profile macros and their shared channel
 set leg_width_min [expr {2 * $profile_width + $profile_channel_min}]
-set width [expr {max($utilisation_width, 4 * $leg_width_min)}]
+if {$held_width < max($utilisation_width, 4 * $leg_width_min)} {
+    error "held width $held_width um is below the width that the cells or the legs need"
+}
+set width $held_width
 
 # notch edges on the site grid and the notch top on a row
 set width_grid [expr {4 * $site_width}]
@@ -452,6 +455,7 @@ foreach bterm [$block getBTerms] {
 # scan flops
 set swapped [scan_swap]
 puts "flops swapped for scan: $swapped"
+puts "clock gates tied to scan_en: [scan_gates]"
 
 # stream registers
 # the three registers of a bit sit in the row of its pins, one at each edge

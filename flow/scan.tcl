@@ -28,6 +28,39 @@ proc scan_swap {} {
     return $count
 }
 
+# synthesis ties the SE pin of the clock gates that it adds low, each through
+# a tie cell of its own
+proc scan_gates {} {
+    set block [ord::get_db_block]
+    set scan_enable [[$block findBTerm scan_en] getNet]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set pin [$inst findITerm SE]
+        set net [$pin getNet]
+        if {$net eq $scan_enable} {
+            continue
+        }
+        set ties {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "TIELOx1_ASAP7_75t_L"} {
+                lappend ties [$iterm getInst]
+            }
+        }
+        if {[llength $ties] != 1 || [llength [$net getITerms]] != 2} {
+            error "clock gate [$inst getName]: SE is neither scan_en nor a tie of its own"
+        }
+        $pin disconnect
+        $pin connect $scan_enable
+        odb::dbInst_destroy [lindex $ties 0]
+        odb::dbNet_destroy $net
+        incr count
+    }
+    return $count
+}
+
 proc scan_flops {} {
     set flops {}
     foreach inst [[ord::get_db_block] getInsts] {

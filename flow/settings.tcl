@@ -4,6 +4,9 @@ set site_width 0.054
 
 # floorplan
 set target_utilisation 0.54
+# the outline of release 1.0 is held, since the SoC floorplan and the LEF
+# rest on it. the width at the target utilisation is reported beside it.
+set held_width 200.664
 set aspect_ratio 1.5
 set macro_halo 2.0
 set profile_channel_min 12.3
