@@ -3,13 +3,23 @@ source flow/report.tcl
 source flow/summary.tcl
 read_stage 4_place
 
+# clock buffers by level
+# internal energy at TT grows with size (BUFx3 0.8 fJ a cycle, BUFx6f 1.5,
+# BUFx12 2.8), so each level gets the smallest buffer that drives its load.
+# leaves take 25 flops within 40 um (about 20 fF), a macro clock pin 25 fF.
+# the root and trunk levels are SLVT, which took 40 ps off the latest branch
+# for a few hundred cells, and every leaf is LVT, since SLVT leaks ten times
+# as much.
+set root_buffer BUFx12_ASAP7_75t_SL
+set tree_buffer BUFx6f_ASAP7_75t_SL
+set leaf_buffer BUFx6f_ASAP7_75t_L
+set macro_pin_buffer BUFx6f_ASAP7_75t_L
+set delay_buffer BUFx2_ASAP7_75t_L
+
 # macro clock pins
 # each macro clock pin loads its own ICGx1 with 25 fF, an edge of 150 to
-# 300 ps at TT. a BUFx12 at the pin drives it instead, with the gate beside
+# 300 ps at TT. a buffer at the pin drives it instead, with the gate beside
 # it, placed ahead of the tree so that the builder balances the macros too.
-# SLVT buffers take about a tenth off the insertion delay, for some hundred
-# cells against the SLVT budget.
-set clock_buffer BUFx12_ASAP7_75t_SL
 set block [ord::get_db_block]
 set macro_buffers 0
 foreach inst [$block getInsts] {
@@ -29,7 +39,7 @@ foreach inst [$block getInsts] {
                 [$driver getInst] setLocation $x $y
             }
         }
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] macro_clock_buffer_$macro_buffers]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_pin_buffer] macro_clock_buffer_$macro_buffers]
         set pin_net [odb::dbNet_create $block macro_clock_$macro_buffers]
         $pin_net setSigType CLOCK
         $iterm disconnect
@@ -174,8 +184,9 @@ proc clock_wire_rc {} {
 # to 40 um from their loads. buffers that land on a blockage are left to the
 # legaliser instead.
 clock_wire_rc
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
-    -sink_clustering_enable -repair_clock_nets -apply_ndr none -no_obstruction_aware
+clock_tree_synthesis -root_buf $root_buffer -tree_buf $tree_buffer -sink_clustering_buffer $leaf_buffer \
+    -buf_list [list $delay_buffer $leaf_buffer $tree_buffer $root_buffer] \
+    -sink_clustering_enable -sink_clustering_size 25 -sink_clustering_max_diameter 40 -repair_clock_nets -apply_ndr none -no_obstruction_aware
 
 # long leaf nets
 # a leaf net of 20 flops can span 45 um of resistive wire, which leaves 66 ps
@@ -185,7 +196,7 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
 set leaf_span 25.0
 set split_leaves 0
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne $clock_buffer} {
+    if {![string match clkbuf* [$inst getName]]} {
         continue
     }
     set leaf_net [[$inst findITerm Y] getNet]

@@ -14,7 +14,7 @@ export TMPDIR := /tmp
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 COMMON_TCL := flow/setup.tcl flow/settings.tcl constraints/cowbell_sch_func.sdc constraints/cowbell_sch_ports.sdc
 
-.PHONY: synth floorplan pdn place cts grt route eco final check_floorplan check_register_names clock_report path_classes flow_clean flow_always unit_cells
+.PHONY: synth floorplan pdn place cts size grt route eco final check_floorplan check_register_names clock_report path_classes hold_classes flow_clean flow_always unit_cells
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -22,6 +22,7 @@ floorplan: $(FLOW_DIR)/2_floorplan.odb
 pdn: $(FLOW_DIR)/3_pdn.odb
 place: $(FLOW_DIR)/4_place.odb
 cts: $(FLOW_DIR)/5_cts.odb
+size: $(FLOW_DIR)/5_1_size.odb
 grt: $(FLOW_DIR)/6_1_grt.odb
 route: $(FLOW_DIR)/6_route.odb
 eco: $(FLOW_DIR)/6_2_eco.odb
@@ -75,7 +76,14 @@ $(FLOW_DIR)/5_cts.sum: $(FLOW_DIR)/4_place.odb flow_always
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.sum
 	$(OPENROAD) -log $(FLOW_DIR)/5_cts.log flow/cts.tcl
 
-$(FLOW_DIR)/6_1_grt.sum: $(FLOW_DIR)/5_cts.odb flow_always
+# gate sizing by dynamic-programming rounding of a continuous solution
+$(FLOW_DIR)/5_1_size.sum: $(FLOW_DIR)/5_cts.odb flow_always
+	$(call input_sum,$< $(COMMON_TCL) flow/size.tcl scripts/gate_size.py)
+
+$(FLOW_DIR)/5_1_size.odb: $(FLOW_DIR)/5_1_size.sum
+	$(OPENROAD) -log $(FLOW_DIR)/5_1_size.log flow/size.tcl
+
+$(FLOW_DIR)/6_1_grt.sum: $(FLOW_DIR)/5_1_size.odb flow_always
 	$(call input_sum,$< $(COMMON_TCL) flow/grt.tcl flow/report.tcl flow/summary.tcl)
 
 $(FLOW_DIR)/6_1_grt.odb: $(FLOW_DIR)/6_1_grt.sum
@@ -130,6 +138,12 @@ clock_report: $(FLOW_DIR)/6_final.def
 	@status=0; for corner in ss ff; do \
 		CLOCK_CORNER=$$corner CLOCK_ODB=$(FLOW_DIR)/6_final.odb $(OPENROAD) scripts/clock_report.tcl || status=1; \
 	done; exit $$status
+
+# hold buffers by the end points they serve, on any stage's database
+HOLD_STAGE ?= 6_final
+hold_classes:
+	@test -f $(FLOW_DIR)/$(HOLD_STAGE).odb || { echo "hold_classes: FAIL, no $(FLOW_DIR)/$(HOLD_STAGE).odb"; exit 1; }
+	HOLD_ODB=$(FLOW_DIR)/$(HOLD_STAGE).odb $(OPENROAD) scripts/hold_classes.tcl | tee $(FLOW_DIR)/$(HOLD_STAGE)_hold_classes.rpt
 
 flow_clean:
 	rm -rf $(FLOW_DIR)

@@ -2,7 +2,7 @@ source flow/setup.tcl
 source flow/report.tcl
 source flow/summary.tcl
 set ::clock_tree_built 1
-read_stage 5_cts
+read_stage 5_1_size
 
 # global route
 set_global_routing_layer_adjustment M2-M7 0.25

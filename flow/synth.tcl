@@ -74,10 +74,12 @@ splitnets
 yosys rename -wire t:*DFF*
 
 # clock gates for enabled registers
-# every group of at least eight flops that share a clock and an enable is
-# clocked through an ICG of its own, in place of the hold mux ahead of each
-# flop. groups inside a gated domain get a second gate in series. the scan
-# stage ties the new gates' SE to scan_en.
+# every group of at least eight flops on clk that share an enable is clocked
+# through an ICG of its own, in place of the hold mux ahead of each flop. the
+# flops inside a gated domain keep their mux, since a second gate in series
+# added 70 ps to the latest branch of the tree. the scan stage ties the new
+# gates' SE to scan_en.
+dffunmap -ce-only {t:$_*DFF*} w:clk %co1 %d
 set min_gated_flops 8
 clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE -min_net_size $min_gated_flops
 tee -o $report_dir/synth_clockgate.rpt select -count t:ICGx1_ASAP7_75t_L

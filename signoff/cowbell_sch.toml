@@ -14,6 +14,17 @@ sdc = ["constraints/cowbell_sch_func.sdc"]
 name = "shift"
 sdc = ["constraints/cowbell_sch_shift.sdc"]
 
+# release 1.1 recovers power: 10% under the 33.60 mW of release 1.0, at the
+# same workload and the same assumed SRAM power
+[[goal]]
+figure = "power_mw"
+max = 30.2
+
+# release 1.1 recovers power without growing the cells beyond release 1.0's
+[[goal]]
+figure = "cell_area_um2"
+max = 8889
+
 # scan ports and the clock pin sit on the north edge and take its budget
 [[timing.port]]
 name = ["scan_*", "clk"]
