@@ -3,7 +3,8 @@ Cowbell-SCH design review
 
 The plan was read against the requirements by readers who had no part in it, working concrete cases through it. A
 second reading added the cases R-1 to R-6, and a third, of the clock-gate cloning and the channel pocket that the
-clock-tree runs brought in, added R-7 to R-11. Each row gives the failing case as it stood in the plan, the fix now in the
+clock-tree runs brought in, added R-7 to R-11. A fourth, of the clock gates that synthesis adds, the held outline and
+the tree by level of release 1.1, added R-12 to R-15. Each row gives the failing case as it stood in the plan, the fix now in the
 specification, and the bench run or flow check that covers it. Bench runs are named as in the testbench
 (``test=NAME``).
 
@@ -133,6 +134,40 @@ specification, and the bench run or flow check that covers it. Bench runs are na
      - The specification called 12.8 um rows too short for taps, while the pocket rows of 12.7 um end in taps.
      - The channel is blocked because the legs' rule merges gaps under 14 um into the blocked box, not for lack of taps.
      - Floorplan check
+   * - R-12
+     - medium
+     - With the outline of release 1.0 held, the gated synthesis (6,764.8 um² of cells against 7,198.7 um²) starts at
+       51.0% utilisation against the 54% of the requirements, and the placed utilisation passes the floorplan check's
+       52% lower bound by under a point.
+     - The outline stays, since the LEF, the pin table and the SoC floorplan rest on it, and the specification and the
+       README state the 51.0%. The floorplan stage reports the width that 54% would give beside the held one.
+     - Floorplan stage and floorplan check of run 18
+   * - R-13
+     - medium
+     - The integration notes gave the insertion delay, current per rail and Liberty figures of release 1.0, which the
+       new tree and gates change.
+     - The notes are rewritten from run 18's sign-off and views.
+     - Integration notes, run 18
+   * - R-14
+     - medium
+     - The reset section said that every clock-gate enable includes ``rst``, which the new gates' enables do not. A
+       gate whose flops had a reset that overrides the enable would hold that reset back.
+     - Synthesis gates no flop whose synchronous reset overrides its enable (124 such flops keep their
+       multiplexer), and the reset section says so. The installed Yosys leaves them out by itself, and the sign-off
+       ``equiv`` check would fail a netlist that tied such a reset to an enable.
+     - Sign-off ``equiv`` and ``gatesim`` of run 18
+   * - R-15
+     - low
+     - R-10 made the macro clock buffers SLVT BUFx12 to match an SLVT tree. Release 1.1 makes them LVT BUFx6f, 5.5 ps
+       slower into 25 fF at SS with a 54 ps edge.
+     - The macro clock buffers now match the LVT leaves that clock the registers, so their latency tracks the
+       registers' across corners as R-10 intended.
+     - Clock report and sign-off ``clocks`` of run 18
+
+Cases read and found sound in the fourth reading: every new gate's SE reaches ``scan_en``, and an unknown enable
+leaves the clock running in shift; no new gate sits behind another; the new gates' enables have over 300 ps of setup
+slack in the synthesised netlist with 80 ps of clock advance at the gate, and their hold grows with that advance. Not
+reached in the fourth reading: routed timing of the enables, which the run records give.
 
 Cases read and found sound in the first reading: the transpose buffer's word layout and ping-pong at one sample a
 cycle with back-to-back packets, the five-cycle matcher loop with the derated conflict read, the 1,373-cycle worst

@@ -31,7 +31,7 @@ macros. Scoring takes 16 cycles per subband at every size.
 Units
 -----
 
-Each unit is one module in one file. The SRAMs and clock gates are reached only through wrappers.
+Each unit is one module in one file. In the RTL, the SRAMs and clock gates are reached only through wrappers.
 
 .. list-table::
    :header-rows: 1
@@ -65,8 +65,9 @@ Reset
 ~~~~~
 
 ``rst_n`` passes two register stages at the top (``rst_pin_q`` and ``rst``) and then reaches every unit as a
-synchronous, active-high reset. Every clock-gate enable includes ``rst``, so a unit behind a closed gate still sees
-the reset. The minimum length of 4 cycles covers the two stages, the latch of each clock gate and one edge at every
+synchronous, active-high reset. Every clock-gate enable of the RTL includes ``rst``, so a unit behind a closed gate
+still sees the reset. The gates that synthesis adds (section Clocking and test) clock only flops without a reset and
+flops whose clear acts only while they are enabled, so none of them holds back ``rst``. The minimum length of 4 cycles covers the two stages, the latch of each clock gate and one edge at every
 register. The stream stages have no reset.
 
 Memories
@@ -185,18 +186,55 @@ users. The served rate is accumulated in two cycles, so the update starts one cy
 Clocking and test
 -----------------
 
-One clock tree is built from the ``clk`` pin at the centre of the north edge. Clock gates sit at unit level: beam
-projection, scoring with the matcher, the rate update and the configuration tables. The stream port and the sequencer
-run free. Each macro clock passes through its own clock gate, enabled by the access. Insertion delay must stay within
-350 ps and skew within 80 ps at SS and FF.
+One clock tree is built from the ``clk`` pin at the centre of the north edge. The RTL's clock gates sit at unit level:
+beam projection, scoring with the matcher, the rate update and the configuration tables. Each macro clock passes
+through its own clock gate, enabled by the access. Insertion delay must stay within 350 ps and skew within 80 ps at SS
+and FF.
+
+Synthesis adds a clock gate (ICGx1) for every group of at least eight flops on ``clk`` that share one enable, in place
+of the hold multiplexer ahead of each flop, unless a flop's synchronous reset overrides its enable. At 48 users this gives 90 gates over 3,529 flops beside the 44 gates of the
+RTL, mostly on the matcher's candidate registers, the rate history's per-user sums, the DFT's hold registers and the
+grant FIFO entries, whose enables are high in a few percent of the workload's cycles (power notes). Flops inside a
+unit's gated domain keep their multiplexer, because a second gate in series lengthened the latest branch of the tree by
+70 ps. The RTL is unchanged, and the sign-off ``equiv`` check proves the gated netlist against it. The scan stage ties
+the SE pin of each new gate to ``scan_en``.
 
 Three unit gates (beam projection, the matcher, the active configuration tables) each enable over a thousand flops
 spread across half the die. Before the tree is built, the flow clones each gate that drives more than 100 flops and
 gives every copy one cluster of nearby flops, so that no gated subtree sets the latency that the rest of the tree is
 padded to. The copies share the enable and test-enable nets, so the logic is unchanged, and those nets are buffered
-again after cloning. Each macro clock pin is driven by a BUFx12 beside it, with the macro's clock gate next to that
-buffer. The tree uses SLVT BUFx12 cells. After the tree, a trim step removes the delay buffers by which the tree builder
-overshoots its own balance (the run records give the figures).
+again after cloning. Each macro clock pin is driven by a buffer beside it, with the macro's clock gate next to that
+buffer. After the tree, a trim step removes the delay buffers by which the tree builder overshoots its own balance
+(the run records give the figures).
+
+The buffers are chosen by level from their loads. Internal energy grows with a buffer's size (at TT about 0.8 fJ a
+cycle for BUFx3, 1.5 fJ for BUFx6f and 2.8 fJ for BUFx12), and SLVT leaks ten times as much as LVT for about a tenth
+less delay, so SLVT is kept to the few buffers above the leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Load
+     - Cell
+   * - root at ``clk``, and the root of each gated net
+     - trunk wire and the first branches
+     - BUFx12, SLVT
+   * - trunk levels
+     - a few branches or leaves
+     - BUFx6f, SLVT
+   * - leaves
+     - at most 25 flops within 40 um (about 20 fF)
+     - BUFx6f, LVT
+   * - SRAM clock pins
+     - 25 fF
+     - BUFx6f, LVT
+   * - clock gates
+     - at most 100 flops a copy
+     - ICGx1, LVT
+
+With all levels in LVT the latest branch was 40 ps slower at SS and the tree missed its 350 ps limit (run records,
+Release 1.1).
 
 Scan is full. The flow swaps every flip-flop for an SDFH cell after the floorplan and stitches eight chains by
 location after global placement, because the tool's scan replacement fails on ASAP7. SDFH cells have only an inverted
@@ -333,3 +371,7 @@ bounding box), which set the outline goal of at most 27,011 um².
      - 22,484.4 um² (26,981.3 um² bounding box)
    * - standard-cell area it rests on
      - 8,072.4 um² (7,198.7 um² synthesised, 728.9 um² of scan growth, the taps)
+
+Release 1.1 keeps the RTL of the freeze and holds this outline, since the LEF and the SoC floorplan rest on it. Its
+synthesis gates the enabled registers and maps 6,764.8 um² of standard cells, so the utilisation at the floorplan falls
+to 51.0% (run 18). The floorplan stage still reports the width that 54% would give (196.4 um) beside the held one.

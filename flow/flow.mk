@@ -14,7 +14,7 @@ export TMPDIR := /tmp
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 COMMON_TCL := flow/setup.tcl flow/settings.tcl constraints/cowbell_sch_func.sdc constraints/cowbell_sch_ports.sdc
 
-.PHONY: synth floorplan pdn place cts size grt route eco final check_floorplan check_register_names clock_report path_classes hold_classes flow_clean flow_always unit_cells
+.PHONY: synth floorplan pdn place cts size grt route eco final check_floorplan check_register_names clock_report path_classes hold_classes stage_power flow_clean flow_always unit_cells
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -144,6 +144,12 @@ HOLD_STAGE ?= 6_final
 hold_classes:
 	@test -f $(FLOW_DIR)/$(HOLD_STAGE).odb || { echo "hold_classes: FAIL, no $(FLOW_DIR)/$(HOLD_STAGE).odb"; exit 1; }
 	HOLD_ODB=$(FLOW_DIR)/$(HOLD_STAGE).odb $(OPENROAD) scripts/hold_classes.tcl | tee $(FLOW_DIR)/$(HOLD_STAGE)_hold_classes.rpt
+
+# power by group at the workload, on any stage's database from placement on
+POWER_STAGE ?= 6_final
+stage_power:
+	@test -f $(FLOW_DIR)/$(POWER_STAGE).odb || { echo "stage_power: FAIL, no $(FLOW_DIR)/$(POWER_STAGE).odb"; exit 1; }
+	python3 scripts/stage_power.py $(FLOW_DIR)/$(POWER_STAGE).odb build/power
 
 flow_clean:
 	rm -rf $(FLOW_DIR)

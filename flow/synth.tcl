@@ -76,9 +76,10 @@ yosys rename -wire t:*DFF*
 # clock gates for enabled registers
 # every group of at least eight flops on clk that share an enable is clocked
 # through an ICG of its own, in place of the hold mux ahead of each flop. the
-# flops inside a gated domain keep their mux, since a second gate in series
-# added 70 ps to the latest branch of the tree. the scan stage ties the new
-# gates' SE to scan_en.
+# pass leaves a flop whose synchronous reset overrides its enable on its mux,
+# so no reset waits for an enable. the flops inside a gated domain keep their
+# mux too, since a second gate in series added 70 ps to the latest branch of
+# the tree. the scan stage ties the new gates' SE to scan_en.
 dffunmap -ce-only {t:$_*DFF*} w:clk %co1 %d
 set min_gated_flops 8
 clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE -min_net_size $min_gated_flops
