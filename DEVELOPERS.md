@@ -29,3 +29,19 @@ stage, which routes about 43,000 nets again); detailed routing peaks at about 20
 Pin the thread count (`THREADS`, default 4): runs with the same count repeat exactly. Runs 14 and 15 (7 threads, one
 carried on from the ECO stage, one from a fresh clone) gave databases with the same SHA-256 at every stage and equal
 hand-off views. Runs with different counts were not compared.
+
+## Reports between stages
+
+Two reports judge a stage's database before routing is spent on it:
+
+    make -f flow/flow.mk stage_power POWER_STAGE=5_cts      # power by group at the workload, TT
+    make -f flow/flow.mk hold_classes HOLD_STAGE=6_1_grt    # hold buffers by the end points they serve
+
+`stage_power` writes the stage's netlist, runs the bench's workload on it under Verilator with the cell models of the
+scan-shift simulation, reads the activity as SAIF into OpenROAD at TT, and divides the power by group into
+`build/power/`. It fails if the bench fails, if under 95% of the pins get activity, if an instance fits no group or if
+the groups do not sum to OpenSTA's total within 0.1%. A run takes about ten minutes, most of it the Verilator build,
+which is kept while the netlist stays the same. It leaves out glitches, because the simulation has no delays, and its
+window starts after the bench's reset, so it reads about 0.2% under the sign-off figure.
+
+`scripts/clock_report.tcl` serves before routing too, on estimated parasitics: set `CLOCK_ODB` to the stage's database.
