@@ -5,8 +5,8 @@ The SoC places four instances of ``cowbell_sch``, one per 100 MHz carrier, abutt
 enters the west edge of the first instance, and each instance repeats it on its east edge exactly 3 cycles later, so
 the fourth instance sees a word 9 cycles after the first, and the east edge of the last instance may be left open.
 Every instance sits over the precoder weight buffer, which fills the notch in its south edge. The figures below come
-from run 16, the release build (a fresh clone of commit ``81120f4``, flow of ``4950851``), unless a line names another;
-its status is in the README.
+from run 18, the release 1.1 build (a fresh clone of commit ``7800e67``), unless a line names another; its status is in
+the README. Release 1.0 (run 16, commit ``81120f4``) had the same outline, pins and pin table.
 
 Outline
 -------
@@ -56,11 +56,15 @@ below whole. Inside each instance the insertion delay from the pin to the regist
      - Insertion delay
      - Skew at registers
    * - SS
-     - 278.95 ps
-     - 45.16 ps
+     - 307.39 ps
+     - 58.51 ps
    * - FF
-     - 176.15 ps
-     - 34.03 ps
+     - 187.40 ps
+     - 36.72 ps
+
+The insertion delay changed with release 1.1: it is 28.44 ps longer at SS and 11.25 ps longer at FF than release
+1.0's (278.95 and 176.15 ps), because the tree now uses smaller LVT buffers at its leaves and more clock gates. A SoC
+tree balanced to release 1.0's figures must be balanced again.
 
 The Liberty models carry the stream ports' timing referred to the ``clk`` pin, with this insertion delay included, so
 a top timed with the models sees it.
@@ -83,7 +87,7 @@ abutted instances meet through their models:
 
 The 40 ps lets each instance pad its own side of the abutted hold path, so the joined path holds at FF with both
 instances at their worst permitted port-register skew. Two instances joined through the final models meet setup and
-hold at SS and FF (``make check_abutment``): setup +590.2 and +779.5 ps, hold +216.1 and +107.0 ps at SS and FF over the 65
+hold at SS and FF (``make check_abutment``): setup +664.3 and +814.7 ps, hold +168.1 and +76.7 ps at SS and FF over the 65
 stream paths.
 
 Liberty models
@@ -110,11 +114,11 @@ Each corner (SS, TT, FF) has an early and a late model in each mode:
      - scan shift
      - ``read_liberty -min``
 
-The late model carries the block's maximum clock-to-output and the early model its minimum, which is up to 16.9 ps
-earlier at SS (8.6 ps at FF) on the same register and path (the timer takes the low end of the cells' pin capacitance ranges in the
+The late model carries the block's maximum clock-to-output and the early model its minimum, which is up to 21.1 ps
+earlier at SS (10.2 ps at FF) on the same register and path (the timer takes the low end of the cells' pin capacitance ranges in the
 min analysis). Input setup and hold are the same in both. The models contain no derates: the SoC applies its own.
 Each model was compared with the routed block at its corner and mode (``make check_liberty``): every input's setup
-and hold and every output's minimum and maximum clock-to-output, rise and fall, agree within 0.76 ps, against a
+and hold and every output's minimum and maximum clock-to-output, rise and fall, agree within 0.79 ps, against a
 limit of 5 ps. In the functional models ``scan_out`` is untimed, since it is held at 0 while ``scan_en`` is low, and
 ``scan_en`` is untimed in both modes, being a static mode pin.
 
@@ -124,9 +128,9 @@ Power
 The block's supply pins are its M9 straps: 0.6 um wide, in VDD and VSS pairs 1.2 um apart, at a 5.574 um pitch across
 the whole width, running the full height (above the notch top in the notch's columns). The SoC's grid or bumps may
 land on any of them. The static drop inside the block, from the M9 pins to the cells, is 0.83% on VDD and 0.79% on
-VSS at the workload power of 33.60 mW (limit 2% of 0.7 V per rail). The SoC's grid and package add their drop on top, so
-the SoC must hold every M9 pin of each instance within its own share of the supply budget, at about 50 mA per rail
-and instance. The derivation is in the Cowbell-SCH power and IR drop document, section Budget.
+VSS at the workload power of 24.53 mW (limit 2% of 0.7 V per rail). The SoC's grid and package add their drop on top, so
+the SoC must hold every M9 pin of each instance within its own share of the supply budget, at 35.0 mA per rail and
+instance (48.0 mA in release 1.0, at 33.60 mW). The derivation is in the Cowbell-SCH power and IR drop document, section Budget.
 
 The power and drop figures rest on the assumed SRAM power (1.5 mW per fakeram_256x128, 0.8 mW per fakeram7_128x64 and
 fakeregfile_64x64, 6.9 mW in all) and on the SRAMs' abstract, typical-only views, so they are estimates. So are the
@@ -165,8 +169,7 @@ Margins inside the block
 ------------------------
 
 The block's internal paths are closed inside it and do not appear in the Liberty models. Its margins are thin: setup
-+2.2 ps at SS, on the rate history's write data into its SRAM (a path that rests on the SRAM's typical-only view, so
-an estimate), and hold +2.5 ps at FF and +10.8 ps at TT. Timing the four instances flat, with each instance's SPEF,
++16.3 ps at SS and hold +4.0 ps at FF and +10.3 ps at TT (release 1.0: +2.2, +2.5 and +10.8 ps). Timing the four instances flat, with each instance's SPEF,
 can read an instance's internal hold a few ps worse than the block alone (different clock arrival at the pin,
 coupling to the SoC's wires over it). Flat timing of the four instances was not run here; the SoC should run it at FF
 and treat an internal hold miss of a few ps as a block fix (an ECO of the block's hold buffers), not as a port budget
