@@ -22,6 +22,84 @@ kept because it is the larger and the drop limit is a bound. Each macro clock is
 idle macro adds no clock energy from its view. Every figure that rests on the SRAM views is an estimate, because the
 views are typical only and abstract.
 
+Power by group
+--------------
+
+``scripts/stage_power.py`` (``make -f flow/flow.mk stage_power``) divides the power of a stage's database by group.
+It runs the bench's workload on the netlist written from the database, under Verilator with Liberty cell models, reads
+the activity as SAIF into OpenSTA with the TT views and the extracted parasitics, and sums every instance into exactly
+one row. The flop clock pins' row is the clock nets' switching power, split from the nets' drivers in proportion to the
+flops' pin capacitance. Figures in mW, release 1.0 from run 17 (a rebuild of run 16's flow) and release 1.1 from run
+18, both on the final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.0
+     - Release 1.1
+   * - clock root and trunk buffers
+     - 1.604 (160 cells)
+     - 0.969 (268)
+   * - clock leaf buffers
+     - 5.346 (995)
+     - 1.820 (1,090)
+   * - delay-trim buffers
+     - 0.130 (12)
+     - 0.224 (19)
+   * - clock gates
+     - 0.060 (86)
+     - 0.103 (182)
+   * - macro clock buffers
+     - 0.028 (7)
+     - 0.023 (7)
+   * - dummy loads of the tree builder
+     - 0.267 (798)
+     - 0.161 (687)
+   * - clock nets into the flop clock pins
+     - 1.466
+     - 0.648
+   * - flops (9,998), internal power mostly at the clock pin
+     - 8.692
+     - 4.684
+   * - hold buffers
+     - 0.067 (1,907)
+     - 0.046 (963)
+   * - logic
+     - 3.097
+     - 3.064
+   * - repair and port buffers
+     - 1.164
+     - 1.144
+   * - SRAM views, clock energy and leakage
+     - 4.715
+     - 4.715
+   * - sum of the groups (Liberty power)
+     - 26.638
+     - 17.599
+   * - assumed SRAM power
+     - 6.900
+     - 6.900
+   * - total
+     - 33.538
+     - 24.499
+   * - sign-off figure
+     - 33.600
+     - 24.528
+
+Each sum agrees with OpenSTA's own total of the session within 0.005%. What is left against the sign-off figure (0.062
+and 0.029 mW, under 0.2%) is the window: the script counts the 50,028 cycles after the bench's reset, the sign-off its
+whole run of 51,153 ns. Of the leakage (0.914 and 0.921 mW), 0.773 mW is the SRAM views', 0.076 and 0.069 mW the LVT
+cells' and 0.064 and 0.079 mW the SLVT cells'. Switching is 23% and 26% of the Liberty power, internal power the rest.
+
+By unit, from the flops' names and the logic's nearest register, the matcher drew 2.31 mW and the rate history 1.51 mW
+in release 1.0, most of it in flops that were clocked every cycle and written in a few percent of them: the candidate
+array, whose twenty groups of 84 to 105 flops each have one write enable, and the per-user rate sums. In release 1.1,
+which gates every group of at least eight flops that share an enable, they draw 0.22 and 0.12 mW. The beam projection
+(5.2 mW in both) runs behind its unit gate, open in 95% of the workload's cycles, and gains nothing. The RTL's other
+unit gates (the matcher's and the active configuration tables') are open in under 0.3% of the cycles. The report lists
+each gate's enable duty and the flops behind it.
+
 Workload current by region
 --------------------------
 
@@ -137,7 +215,8 @@ Integration
 
 The block's own drop, at most 2% of 0.7 V (14 mV) per rail, is measured from its M9 pins. The SoC's grid and package
 add their drop on top, so the SoC must hold every M9 pin of each instance within its own share of the supply budget,
-at the instance's current: 48.0 mA per rail at the workload (run 16, 33.60 mW), of which 16.7 mA feeds the SRAMs. The M9 straps
+at the instance's current: 35.0 mA per rail at the workload (run 18, 24.53 mW; release 1.0 drew 48.0 mA), of which
+16.7 mA feeds the SRAMs. The M9 straps
 run the full height of the block at the pitch above, so bumps or an SoC grid on M9 or a pad layer above can land on
 any of them.
 
@@ -150,26 +229,32 @@ Measured figures
    * - Figure
      - Run 10 (grid of 10.8 um pairs)
      - Run 11 (this grid)
-     - Run 16 (this grid, release build)
+     - Run 16 (this grid, release 1.0)
+     - Run 18 (this grid, release 1.1)
    * - power at the workload
      - 34.77 mW
      - 33.70 mW
      - 33.60 mW
+     - 24.53 mW
    * - drop VSS, worst pin
      - 6.36%, clock delay buffer at the south-east leg's foot
+     - 0.79%, transpose buffer's supply pins
      - 0.79%, transpose buffer's supply pins
      - 0.79%, transpose buffer's supply pins
    * - drop VDD, worst pin
      - 2.56%, same place
      - 0.83%, same place
      - 0.83%, same place
+     - 0.83%, same place
    * - drop VSS / VDD, worst standard cell
      - 6.36% / 2.56%
      - 0.33% / 0.39%
      - 0.36% / 0.39%
+     - 0.55% (conflict SRAM's clock gate) / 0.30%
 
 The worst pins of run 11 are the transpose buffer's, which carry its assumed 0.8 mW through its M4 supply pins. The
 standard cells drop at most 0.39%, a third of what the cluster model of section Budget predicts for run 10's rows of
 clock buffers. The tree of run 11 was built without obstruction-aware buffering, which had drawn those rows, so part
-of the gain is the tree's rather than the grid's; the two were not separated. All of these are estimates, because the SRAM views are abstract and typical
-only, and the SRAM power is the specification's assumption.
+of the gain is the tree's rather than the grid's; the two were not separated. In run 18 the worst standard cell is the
+conflict SRAM's clock gate, at 0.55% on VSS, beside the SRAM's own supply pins. All of these are estimates, because
+the SRAM views are abstract and typical only, and the SRAM power is the specification's assumption.

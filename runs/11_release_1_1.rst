@@ -225,3 +225,27 @@ What was not checked
 The gated netlist changes no RTL, so the bench, coverage and mutant figures are 1.0's, and sign-off ran them again.
 The power figures rest on the SRAMs' typical-only views and on the assumed SRAM power, so they are estimates, and both
 releases carry the same 6.9 mW of assumed SRAM power. Flat timing of four instances was not run.
+
+Drop maps of run 18 (``scripts/drop_map.py`` on the sign-off ``ir`` check's instance voltages of the record run; blue
+none, red at the 2% limit; north up): worst 0.79% on VSS and 0.83% on VDD, at the transpose buffer's pins, no bin over
+2%.
+
+.. image:: images/run18_drop_VSS.png
+   :width: 45%
+
+.. image:: images/run18_drop_VDD.png
+   :width: 45%
+
+Record and release
+------------------
+
+With run 18's views committed (``4c78d2c``), ``signoff run --record`` on its build gave SIGNOFF PASS (29 passed,
+``record`` not compared while it writes) and wrote ``runs/signoff.csv`` (``d015eae``). ``make release`` on the same
+build, with the checkout at ``d015eae``, gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS cowbell_sch: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with the release flag set and nothing unrun, in 13 min 48 s. The ``rtl`` check passed with the note that 47 of 31,261
+compare points (bits of the column DFT's ``link_imag``) rest on 20,000 random cycles rather than a proof.

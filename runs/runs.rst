@@ -23,6 +23,8 @@ Run Stage reached          NUM_USERS WNS (ns) TNS (ns)   Hold (ns)    Overflow D
 14  sign-off, views        48        +0.002   0          +0.002       0        0     61,178    8,889.2  4950851
 15  clean build            48        +0.002   0          +0.002       0        0     61,178    8,889.2  4950851
 16  release build          48        +0.002   0          +0.002       0        0     61,178    8,889.2  81120f4
+17  final (1.0 rebuilt)    48        +0.002   0          +0.002       0        0     n/r       n/r      9900ef4 (*****)
+18  release 1.1 build      48        +0.016   0          +0.004       0        0     55,570    8,206.3  7800e67
 === ====================== ========= ======== ========== ============ ======== ===== ========= ======== ================
 
 (*) The RTL of that commit, with the flow scripts as they stood before they were first committed in ea1e4ed.
@@ -35,6 +37,8 @@ and taps. From run 9 on, the DRC column counts the router's violations; sign-off
 
 (****) Slack from the flow's final report; the sign-off of run 13 was overwritten by run 14's in the same clone.
 
+(*****) Slack from the flow's final report; only the sign-off ``power`` check was run on it (33.60 mW).
+
 n/r: not recorded.
 
 Records: `Run 1, trial synthesis <01_trial_synthesis.rst>`_, `Run 2, first placement
@@ -43,4 +47,4 @@ Records: `Run 1, trial synthesis <01_trial_synthesis.rst>`_, `Run 2, first place
 <05_clock_tree_rework.rst>`_, `Run 9, first routed block and first full sign-off <06_first_signoff.rst>`_, `Run 10, first full pass
 <07_full_pass.rst>`_, `Run 11, closure of the grid, the tree and the register names <08_closure.rst>`_, `Run 12, clean
 build from a fresh clone <09_clean_build.rst>`_, `Runs 13 to 16, from the ECO stage to the release build
-<10_release.rst>`_.
+<10_release.rst>`_, `Runs 17 to 19, release 1.1: power recovery <11_release_1_1.rst>`_.

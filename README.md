@@ -10,66 +10,81 @@ macros in all).
 
 ![routed layout](runs/images/final.png)
 
-**Release 1.0 is signed off.** `signoff run signoff/cowbell_sch.toml --release` (`make release`) on run 16's build, with
-the checkout at commit `fed36ea` (run 16's commit `81120f4` plus its records and an empty `signoff/pending`), gave
-**SIGNOFF PASS** under the release bars (30 passed; not applicable: frozen, antenna, levels, faults) in 12 min 24 s.
-Run 16 is the release build: `make signoff THREADS=7` in a fresh clone of commit `81120f4`, with
-`build/` linked to an empty folder, rebuilt every result from the committed files (synthesis, the flow to GDS with its
-ECO stage, the hand-off views), then ran the full `signoff run` and every own script. It gave **SIGNOFF PASS** (30
-checks passed; not applicable: frozen, antenna, levels, faults) and every own script passed: clock report at SS and
-FF, worst paths by class, Liberty check, abutment check, scan-shift simulation, four-state run, register names and the
-floorplan check. It took 2 h 02 min of wall time with 7 threads and peaked at 26.5 GB (`/usr/bin/time -v`). The views it built equal the ones committed under `handoff/` (sign-off `rebuilt`), and its
-figures equal the record in `runs/signoff.csv` (sign-off `record`). Run 15, a clean build of the same flow, gave the
-same databases stage by stage (runs/10_release.rst).
+**Release 1.1 is signed off.** It recovers power from the clock network, with every target of release 1.0 held:
+24.53 mW at the workload against 33.60 mW (estimates, see below). Synthesis gates every group of eight or more flops
+that share an enable, the clock tree takes its buffers by level from their loads, and a gate sizing stage follows the
+tree; the RTL is release 1.0's, frozen at `f1b00d0`. Run 18 is the release 1.1 build: `make signoff THREADS=7` in a
+fresh clone of commit `7800e67`, with `build/` linked to an empty folder. Its sign-off passed 28 checks and failed only
+`rebuilt` and `record`, which compare with the committed views and figures, then still release 1.0's; every own script
+passed. Its views were committed in `4c78d2c`, and its figures were recorded by `signoff run --record` on its build
+(SIGNOFF PASS, 29 passed) in `d015eae`. `make release` (`signoff run --release`) on run 18's build, with the checkout
+at `d015eae`, then gave **SIGNOFF PASS** under the release bars (30 passed; not applicable: frozen, antenna,
+levels, faults; release flag set, nothing unrun) in 13 min 48 s.
+
+Release 1.0 stays buildable from its commit: `make signoff` in a clone of `81120f4` rebuilds it (run 16 did, and run
+17 rebuilt its final database from `9900ef4` with the same figures). Its sign-off at release, on run 16's build with
+the checkout at `fed36ea`, gave SIGNOFF PASS under the release bars.
 
 ## Targets and results
 
-Figures from run 16, the release build (fresh clone of commit `81120f4`, flow of `4950851`, RTL frozen at `f1b00d0`), unless a row names another run.
+Release 1.1 figures from run 18 (fresh clone of `7800e67`), release 1.0 figures from run 16 (fresh clone of
+`81120f4`), unless a row names another run.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Stream repeated east | exactly 3 cycles | 3 cycles in every cycle of every bench run | sign-off `bench`, eleven runs |
-| RTL against the model | bit for bit | every grant and status word equal in all eleven runs | sign-off `bench` |
-| Slot scheduled after the strobe | at most 2,000 cycles | 1,274 cycles | `test=workload` (`bench_slot_cycles`) |
-| Size | about 50,000 placed cells (plan corrected to about 64,000 at 48 users, specification, Floorplan) | 61,178 cells placed (58,799 synthesised) | sign-off `placement` |
-| Outline | at most 27,011 um² bounding box, 3:2 with a centred notch W/2 x H/3 | 200.664 x 134.46 um (26,981 um²), notch 100.332 x 44.82 um | sign-off `goals`, floorplan check |
-| Setup at SS, 5% OCV | 1.0172 ns (983.04 MHz) | WNS +2.2 ps (func), TNS 0; shift mode +8.99 ns | sign-off `slack` |
-| Hold at FF and TT | no violation | WNS +2.5 ps at FF, +10.8 ps at TT | sign-off `slack` |
-| Slew and capacitance | Liberty limits at SS, TT and FF | worst slew 269 ps at SS and 241 ps at FF (limit 320 ps) | sign-off `electrical` |
-| Uncertainty, derates, port budgets | 30/10 ps, 5% OCV, 360/510 ps | as set in the SDC | sign-off `sdc` |
-| Clock insertion delay, skew | at most 350 ps, 80 ps, at SS and FF | 278.95 ps and 45.16 ps at SS; 176.15 ps and 34.03 ps at FF; clock-pin slew 23.9 ps | `scripts/clock_report.tcl`; sign-off `clocks` |
-| Starting utilisation | 54% | 53.9% at the floorplan | floorplan stage |
-| SLVT share | at most 35% of cells | 2.57% (1,575 of 61,178 cells) | `scripts/clock_report.tcl` |
-| Static IR drop | at most 2% per rail | 0.79% on VSS and 0.83% on VDD at the transpose buffer's pins, at 33.60 mW (estimate) | sign-off `ir` |
-| Scan | full scan, 8 chains | 9,998 flops in 8 chains of 1,249 and 1,250; shift simulation passes on the final netlist | `make scan-shift` |
-| Liberty against the routed block | within 5 ps | early and late models at SS, TT and FF in both modes, every figure within 0.76 ps | `make check_liberty` |
-| Two abutted instances | setup and hold at SS and FF | setup +590.2 / +779.5 ps, hold +216.1 / +107.0 ps at SS / FF | `make check_abutment` |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | lines 100%, branches 99.4%; mutants 93.3% and 95.0% | sign-off `coverage`, `mutants` |
-| Routing, DRC, LVS | no violation | no overflow, 0 router violations, 0 judged DRC markers, LVS passes | sign-off `routing`, `drc`, `lvs` |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 passed, from a clean build | `make signoff` |
+| Target | Limit | Release 1.0 | Release 1.1 | Source |
+|---|---|---|---|---|
+| Stream repeated east | exactly 3 cycles | 3 cycles in every bench run | same | sign-off `bench`, eleven runs |
+| RTL against the model | bit for bit | every grant and status word equal in all eleven runs | same | sign-off `bench` |
+| Slot scheduled after the strobe | at most 2,000 cycles | 1,274 cycles | 1,274 cycles | `test=workload` (`bench_slot_cycles`) |
+| Power at the workload (estimate) | at most 30.2 mW (1.1 goal) | 33.60 mW | **24.53 mW** (clock 3.94, sequential 4.67, combinational 4.25, macros 11.67) | sign-off `power`, `goals` |
+| Cell area | at most 8,889 um² (1.1 goal) | 8,889.2 um² | **8,206.3 um²** | sign-off `placement`, `goals` |
+| Size | about 50,000 placed cells (plan corrected to about 64,000 at 48 users, specification, Floorplan) | 61,178 placed (58,799 synthesised) | 55,570 placed (53,444 synthesised) | sign-off `placement` |
+| Outline | at most 27,011 um² bounding box, 3:2 with a centred notch W/2 x H/3 | 200.664 x 134.46 um (26,981 um²) | same outline, pins and pin table | sign-off `goals`, `rebuilt`, floorplan check |
+| Setup at SS, 5% OCV | 1.0172 ns (983.04 MHz) | +2.2 ps, shift +8.99 ns | +16.3 ps, shift +9.00 ns | sign-off `slack` |
+| Hold at FF and TT | no violation | +2.5 ps at FF, +10.8 ps at TT | +4.0 ps at FF, +10.3 ps at TT | sign-off `slack` |
+| Slew and capacitance | Liberty limits at SS, TT and FF | pass | pass | sign-off `electrical` |
+| Uncertainty, derates, port budgets | 30/10 ps, 5% OCV, 360/510 ps | as set in the SDC | same | sign-off `sdc` |
+| Clock insertion delay, skew | at most 350 ps, 80 ps, at SS and FF | SS 278.95 / 45.16 ps, FF 176.15 / 34.03 ps | SS 307.39 / 58.51 ps, FF 187.40 / 36.72 ps | `scripts/clock_report.tcl`; sign-off `clocks` |
+| Starting utilisation | 54% | 53.9% at the floorplan | 51.0% at the floorplan, with the outline of 1.0 held (specification, RTL freeze) | floorplan stage |
+| SLVT share | at most 35% of cells | 2.57% | 3.06% (1,701 of 55,570) | `scripts/clock_report.tcl` |
+| Static IR drop | at most 2% per rail | 0.79% VSS, 0.83% VDD | 0.79% VSS, 0.83% VDD, at the transpose buffer's pins | sign-off `ir` |
+| Scan | full scan, 8 chains | 9,998 flops in 8 chains | same; shift simulation passes on the final netlist | `make scan-shift` |
+| Liberty against the routed block | within 5 ps | within 0.76 ps | within 0.79 ps | `make check_liberty` |
+| Two abutted instances | setup and hold at SS and FF | setup +590.2 / +779.5 ps, hold +216.1 / +107.0 ps | setup +664.3 / +814.7 ps, hold +168.1 / +76.7 ps | `make check_abutment` |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | lines 100%, branches 99.4%; mutants 93.3% and 95.0% | same (same RTL) | sign-off `coverage`, `mutants` |
+| Routing, DRC, LVS | no violation | no overflow, 0 router violations, 0 judged DRC markers, LVS passes | same | sign-off `routing`, `drc`, `lvs` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, run 16 | **SIGNOFF PASS** under the release bars on run 18's build, 30 passed | `make signoff` |
 
 Figures that rest on the SRAM views (paths through the macros, power, IR drop) are estimates, because the views are
-abstract and typical only.
+abstract and typical only. Both releases carry the same 6.9 mW of assumed SRAM power.
 
 ## What is closed and what is open
 
 Closed: the specification (size plan corrected unit by unit), interface, integration notes, power and IR drop
-derivation, review table; the reference model and its eleven cases; the frozen RTL; the self-checking testbench with
-coverage and mutants in CI; the constraints by mode; the flow from synthesis to GDS with its scripted ECO stage; the
-hand-off views (early and late Liberty per corner and mode, LEF, pin table, SPEF, SDC, netlist, GDS), with the LEF,
-the Liberty models and the pin table committed under `handoff/` and compared with the views of each build by the
-sign-off `rebuilt` check; the own scripts (floorplan check, pad check of the power grid, register names, scan-shift
-simulation, four-state run, clock report, Liberty check, abutment check, worst paths by class); CI (`make ci`).
-`signoff/pending` is empty: run 16 left nothing open.
+derivation with the power by group of both releases, review table; the reference model and its eleven cases; the
+frozen RTL; the self-checking testbench with coverage and mutants in CI; the constraints by mode; the flow from
+synthesis to GDS with its clock gates in synthesis, its tree by level, its gate sizing stage and its scripted ECO
+stage; the hand-off views (early and late Liberty per corner and mode, LEF, pin table, SPEF, SDC, netlist, GDS), with
+the LEF, the Liberty models and the pin table committed under `handoff/` and compared with the views of each build by
+the sign-off `rebuilt` check; the own scripts (floorplan check, pad check of the power grid, register names,
+scan-shift simulation, four-state run, clock report, Liberty check, abutment check, worst paths by class) and the
+stage reports (power by group at the workload, hold buffers by class); CI (`make ci`). `signoff/pending` is empty.
 
 Open, and weaknesses known:
 
-- Margins are thin: setup +2.2 ps at SS on the rate history's write data into its SRAM (a path through a
-  typical-only SRAM view, so an estimate), hold +2.5 ps at FF. Flat timing of four abutted instances with their SPEF
+- Margins are thin: setup +16.3 ps at SS, hold +4.0 ps at FF. Flat timing of four abutted instances with their SPEF
   was not run; a block's internal hold can read a few ps worse there (integration notes, Margins inside the block).
-- The block places 61,178 cells against the requirements' estimate of about 50,000; the specification's corrected
-  plan (about 64,000 at 48 users) explains the gap unit by unit, and 50,000 is not reached without cutting function.
-- The sign-off DRC judges a sample of 59 of 294 windows a draw. Run 16's draw and four more draws on the identical layout of run 14 (`--seed` 2 to 5) passed; how many distinct windows the five draws covered was not counted, so not every window has been judged.
+- With the outline of release 1.0 held, release 1.1 starts at 51.0% utilisation against the requirements' 54%, and
+  its placed utilisation (52.8%) passes the floorplan check's 52% lower bound by under a point.
+- The gate sizing stage saves 152 um² of cells but no power (+0.02 mW at the workload): it takes area as the measure
+  of power, as its method does, and the slower edges of the smaller buffers cost more internal power in the logic
+  they drive. Its dynamic program kept one or two solutions a stage, so on this design it came close to rounding
+  guided by the continuous solution. OpenROAD's own power recovery was not run.
+- The power report by group (`scripts/stage_power.py`) assigns the logic that synthesis names without hierarchy to a
+  unit by the nearest register it feeds, which is a heuristic, and reads about 0.2% under the sign-off figure because
+  its window starts after the bench's reset.
+- The block places 55,570 cells against the requirements' estimate of about 50,000; the specification's corrected
+  plan explains the gap unit by unit.
+- The sign-off DRC judges a sample of 59 of 294 windows a draw, so not every window has been judged.
 - Profile entries 1 to 7 are stored but no port shows them, so no bench can check them; three mutants survive for the
   same kind of reason (specification, Verification).
 - Power, IR drop and the paths through the SRAMs rest on the SRAMs' abstract, typical-only views and on the
@@ -111,7 +126,8 @@ installed under `$FLOW_HOME/platforms/asap7`, and the `signoff` command, which i
 | `make ci` | the test command run by CI: model self-test, case check, bench, four-state run, `signoff run --only lock,design,bench,coverage,mutants`, flow through placement, floorplan check, scan-shift simulation, `signoff run --early` on the placed database |
 | `make -f tb/sim.mk bench` | the eleven bench runs under Verilator |
 | `make -f flow/flow.mk place` | synthesis, floorplan, power grid, placement into `build/flow/` |
-| `make -f flow/flow.mk final` | clock tree, global and detailed route, ECO stage, fillers, DEF, netlist, SPEF and GDS (`6_final.*`) |
+| `make -f flow/flow.mk final` | clock tree, gate sizing, global and detailed route, ECO stage, fillers, DEF, netlist, SPEF and GDS (`6_final.*`) |
+| `make -f flow/flow.mk stage_power hold_classes` | power by group at the workload and hold buffers by class, on `POWER_STAGE` and `HOLD_STAGE` (default `6_final`) |
 | `make -f flow/flow.mk clock_report` | clock insertion delay, skew and SLVT share against their limits, at SS and FF |
 | `make -f flow/flow.mk views check_liberty check_abutment` | hand-off views, Liberty against the routed block, two abutted instances |
 | `make -f flow/flow.mk path_classes check_register_names` | worst setup path by class on the final database; RTL names of the arrays' flops |
