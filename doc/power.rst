@@ -92,9 +92,46 @@ and 0.029 mW, under 0.2%) is the window: the script counts the 50,028 cycles aft
 whole run of 51,153 ns. Of the leakage (0.914 and 0.921 mW), 0.773 mW is the SRAM views', 0.076 and 0.069 mW the LVT
 cells' and 0.064 and 0.079 mW the SLVT cells'. Switching is 23% and 26% of the Liberty power, internal power the rest.
 
-By unit, from the flops' names and the logic's nearest register, the matcher drew 2.31 mW and the rate history 1.51 mW
-in release 1.0, most of it in flops that were clocked every cycle and written in a few percent of them: the candidate
-array, whose twenty groups of 84 to 105 flops each have one write enable, and the per-user rate sums. In release 1.1,
+By unit, the flops count by their names and the logic that synthesis names without hierarchy by the nearest register
+or SRAM that it feeds, which is a heuristic (mW, flops and logic together):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.0
+     - Release 1.1
+   * - beam projection
+     - 5.224
+     - 5.247
+   * - matcher
+     - 2.313
+     - 0.217
+   * - rate history
+     - 1.509
+     - 0.123
+   * - top-level registers (reset, counts, stream taps)
+     - 1.029
+     - 0.927
+   * - configuration tables
+     - 0.410
+     - 0.406
+   * - score lanes 0, 1 and 2
+     - 0.598
+     - 0.602
+   * - grant port
+     - 0.313
+     - 0.018
+   * - profile store
+     - 0.168
+     - 0.013
+   * - stream port, packet parser, slot sequencer, output ports
+     - 0.225
+     - 0.197
+
+The matcher and the rate history drew 2.31 and 1.51 mW in release 1.0, most of it in flops that were clocked every
+cycle and written in a few percent of them: the candidate array, whose twenty groups of 84 to 105 flops each have one
+write enable, and the per-user rate sums. In release 1.1,
 which gates every group of at least eight flops that share an enable, they draw 0.22 and 0.12 mW. The beam projection
 (5.2 mW in both) runs behind its unit gate, open in 95% of the workload's cycles, and gains nothing. The RTL's other
 unit gates (the matcher's and the active configuration tables') are open in under 0.3% of the cycles. The report lists
