@@ -249,3 +249,20 @@ build, with the checkout at ``d015eae``, gave:
 
 with the release flag set and nothing unrun, in 13 min 48 s. The ``rtl`` check passed with the note that 47 of 31,261
 compare points (bits of the column DFT's ``link_imag``) rest on 20,000 random cycles rather than a proof.
+
+Run 19, a clean build with the renewed views and record
+-------------------------------------------------------
+
+``make signoff THREADS=7`` in a fresh clone of ``4c78d2c``, with ``build/`` linked to an empty folder, and
+``d015eae`` (``runs/signoff.csv`` and documents, no input of the flow) pulled into the clone before its sign-off step,
+took 2 h 00 min beside other runs and peaked at 19.9 GB. Every stage's database from synthesis to the final one had
+the SHA-256 of run 18's (the GDS differs only in its date records, as in runs 14 and 15), and the fourteen views were
+equal. Its sign-off and every own script passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS cowbell_sch: 30 passed; not applicable: frozen, antenna, levels, faults
+   PASS insertion delay, SS                   307.39 ps   limit  350.00 ps
+   PASS insertion delay, FF                   187.40 ps   limit  350.00 ps
+   scan shift: 8 chains, 9998 flops, PASS
+   all items pass

@@ -25,6 +25,7 @@ Run Stage reached          NUM_USERS WNS (ns) TNS (ns)   Hold (ns)    Overflow D
 16  release build          48        +0.002   0          +0.002       0        0     61,178    8,889.2  81120f4
 17  final (1.0 rebuilt)    48        +0.002   0          +0.002       0        0     n/r       n/r      9900ef4 (*****)
 18  release 1.1 build      48        +0.016   0          +0.004       0        0     55,570    8,206.3  7800e67
+19  clean build, 1.1       48        +0.016   0          +0.004       0        0     55,570    8,206.3  4c78d2c (******)
 === ====================== ========= ======== ========== ============ ======== ===== ========= ======== ================
 
 (*) The RTL of that commit, with the flow scripts as they stood before they were first committed in ea1e4ed.
@@ -38,6 +39,8 @@ and taps. From run 9 on, the DRC column counts the router's violations; sign-off
 (****) Slack from the flow's final report; the sign-off of run 13 was overwritten by run 14's in the same clone.
 
 (*****) Slack from the flow's final report; only the sign-off ``power`` check was run on it (33.60 mW).
+
+(******) With ``d015eae`` (the record and documents, no flow input) pulled into the clone before its sign-off step.
 
 n/r: not recorded.
 

@@ -19,7 +19,11 @@ fresh clone of commit `7800e67`, with `build/` linked to an empty folder. Its si
 passed. Its views were committed in `4c78d2c`, and its figures were recorded by `signoff run --record` on its build
 (SIGNOFF PASS, 29 passed) in `d015eae`. `make release` (`signoff run --release`) on run 18's build, with the checkout
 at `d015eae`, then gave **SIGNOFF PASS** under the release bars (30 passed; not applicable: frozen, antenna,
-levels, faults; release flag set, nothing unrun) in 13 min 48 s.
+levels, faults; release flag set, nothing unrun) in 13 min 48 s. Run 19, a second fresh clone, of `4c78d2c` (run 18's
+views committed), into which `d015eae` (the record and documents only, no flow input) was pulled before its sign-off
+step, gave **SIGNOFF PASS** from one `make signoff THREADS=7` (30 passed) with every own script passing, in 2 h 00 min
+at 19.9 GB. Its databases equal run 18's stage by stage (SHA-256, synthesis to the final database) and its views equal
+the committed ones.
 
 Release 1.0 stays buildable from its commit: `make signoff` in a clone of `81120f4` rebuilds it (run 16 did, and run
 17 rebuilt its final database from `9900ef4` with the same figures). Its sign-off at release, on run 16's build with
