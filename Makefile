@@ -1,8 +1,23 @@
 # cowbell_sch: model, bench, flow and sign-off
 SHELL := /bin/bash
 PYTHON ?= python3
-SIGNOFF_CONFIG := signoff/cowbell_sch.toml
 export TMPDIR := /tmp
+
+# the hardened block: cowbell_sch (48 users) or cowbell_sch_u64 (64 users)
+BLOCK ?= cowbell_sch
+ifeq ($(BLOCK),cowbell_sch)
+BUILD := build
+BLOCK_RTL :=
+INST_PREFIX :=
+else ifeq ($(BLOCK),cowbell_sch_u64)
+BUILD := build/u64
+BLOCK_RTL := rtl/u64/cowbell_sch_u64.sv
+INST_PREFIX := u_sch.
+else
+$(error BLOCK must be cowbell_sch or cowbell_sch_u64, not $(BLOCK))
+endif
+SIGNOFF_CONFIG := signoff/$(BLOCK).toml
+export BLOCK INST_PREFIX
 
 .PHONY: all model cases signoff-function signoff-early ci signoff release handoff clean
 
@@ -45,21 +60,21 @@ signoff: final views
 
 # release bars on the block that make signoff built; nothing may be open
 release:
-	@test -f build/flow/6_final.odb || { echo "release: FAIL, no build/flow/6_final.odb"; exit 1; }
+	@test -f $(FLOW_DIR)/6_final.odb || { echo "release: FAIL, no $(FLOW_DIR)/6_final.odb"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) --release -j 8
 
 # the hand-off views that are committed, copied from the views just built;
 # sign-off's rebuilt check compares them with every later build
-HANDOFF_FILES := cowbell_sch.lef cowbell_sch_pins.csv \
-	$(foreach corner,ss tt ff,$(foreach model,early late shift_early shift_late,cowbell_sch_$(corner)_$(model).lib))
+HANDOFF_FILES := $(BLOCK).lef $(BLOCK)_pins.csv \
+	$(foreach corner,ss tt ff,$(foreach model,early late shift_early shift_late,$(BLOCK)_$(corner)_$(model).lib))
 
 handoff:
 	@mkdir -p handoff
 	@for file in $(HANDOFF_FILES); do \
-		test -f build/views/$$file || { echo "handoff: FAIL, no build/views/$$file"; exit 1; }; \
-		cp build/views/$$file handoff/$$file; \
+		test -f $(VIEWS_DIR)/$$file || { echo "handoff: FAIL, no $(VIEWS_DIR)/$$file"; exit 1; }; \
+		cp $(VIEWS_DIR)/$$file handoff/$$file; \
 	done
-	@echo "handoff: $(words $(HANDOFF_FILES)) files copied from build/views"
+	@echo "handoff: $(words $(HANDOFF_FILES)) files copied from $(VIEWS_DIR)"
 
 clean:
-	rm -rf build/flow build/bench build/signoff build/views build/scan
+	rm -rf $(BUILD)/flow $(BUILD)/bench $(BUILD)/views $(BUILD)/scan build/signoff/$(BLOCK)

@@ -167,10 +167,14 @@ set utilisation_width $high
 
 # each leg holds two profile macros and their shared channel
 set leg_width_min [expr {2 * $profile_width + $profile_channel_min}]
-if {$held_width < max($utilisation_width, 4 * $leg_width_min)} {
-    error "held width $held_width um is below the width that the cells or the legs need"
+if {[info exists held_width]} {
+    if {$held_width < max($utilisation_width, 4 * $leg_width_min)} {
+        error "held width $held_width um is below the width that the cells or the legs need"
+    }
+    set width $held_width
+} else {
+    set width [expr {max($utilisation_width, 4 * $leg_width_min)}]
 }
-set width $held_width
 
 # notch edges on the site grid and the notch top on a row
 set width_grid [expr {4 * $site_width}]
@@ -180,6 +184,9 @@ set height [expr {ceil($width / $aspect_ratio / $height_grid - 1e-9) * $height_g
 set utilisation [expr {[standard_cell_area $width] / [placeable_area $width]}]
 set leg_width [expr {$width / 4}]
 set notch [list $leg_width 0 [expr {3 * $leg_width}] [expr {$height / 3}]]
+if {$width / 2 < [lindex $notch_min 0] - 1e-6 || $height / 3 < [lindex $notch_min 1] - 1e-6} {
+    error "notch [expr {$width / 2}] x [expr {$height / 3}] um is below [join $notch_min { x }] um"
+}
 
 set report [open $flow_dir/2_floorplan_size.rpt w]
 puts $report [format "%-36s %10.1f um2" "cell area, synthesis" $cell_area]

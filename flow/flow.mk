@@ -1,8 +1,8 @@
-FLOW_DIR := build/flow
-FLOW_SCRATCH := build/flow_scratch
+FLOW_DIR := $(BUILD)/flow
+FLOW_SCRATCH := $(BUILD)/flow_scratch
 FLOW_HOME ?= /opt/orfs/flow
-TOP := cowbell_sch
-RTL_FILES := $(sort $(wildcard rtl/*.sv))
+TOP := $(BLOCK)
+RTL_FILES := $(sort $(wildcard rtl/*.sv)) $(BLOCK_RTL)
 CLOCK_PERIOD_PS := 1017.2
 NUM_USERS ?=
 THREADS ?= 4
@@ -120,9 +120,10 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/klayout.lyt
 		-rd seal_file= -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/6_final_gds.log 2>&1
 
-# unpacked arrays of the RTL at 48 users, whose flops must keep their entry and bit
+# unpacked arrays of the RTL, whose flops must keep their entry and bit
+REGISTER_ARRAYS := $(if $(INST_PREFIX),flow/register_arrays_u64.txt,flow/register_arrays.txt)
 check_register_names: $(FLOW_DIR)/1_synth.v
-	python3 scripts/check_register_names.py $< $$(cat flow/register_arrays.txt)
+	python3 scripts/check_register_names.py $< $$(cat $(REGISTER_ARRAYS))
 
 check_floorplan: $(FLOW_DIR)/4_place.odb
 	CHECK_ODB=$(FLOW_DIR)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl
@@ -149,7 +150,7 @@ hold_classes:
 POWER_STAGE ?= 6_final
 stage_power:
 	@test -f $(FLOW_DIR)/$(POWER_STAGE).odb || { echo "stage_power: FAIL, no $(FLOW_DIR)/$(POWER_STAGE).odb"; exit 1; }
-	python3 scripts/stage_power.py $(FLOW_DIR)/$(POWER_STAGE).odb build/power
+	python3 scripts/stage_power.py $(FLOW_DIR)/$(POWER_STAGE).odb $(BUILD)/power
 
 flow_clean:
 	rm -rf $(FLOW_DIR)
@@ -158,7 +159,7 @@ include flow/views.mk
 
 # cells and area unit by unit, from a synthesis that keeps the hierarchy, for
 # the size plan of the specification
-UNIT_DIR := build/unit_cells
+UNIT_DIR := $(BUILD)/unit_cells
 unit_cells: doc/unit_cells.rst
 $(UNIT_DIR)/unit_stat.rpt: $(RTL_FILES) scripts/unit_cells.tcl
 	@mkdir -p $(UNIT_DIR)

@@ -78,16 +78,16 @@ proc path_class {start end} {
     if {[string match *.macro/* $start]} {
         return "macro read"
     }
-    if {[string match west_* $start] || [string match east_* $end] || [string match u_stream_port.* $end]} {
+    if {[string match west_* $start] || [string match east_* $end] || [string match ${::inst_prefix}u_stream_port.* $end]} {
         return "stream pass-through"
     }
-    if {[string match u_matcher.* $start] && [string match u_matcher.* $end]} {
+    if {[string match ${::inst_prefix}u_matcher.* $start] && [string match ${::inst_prefix}u_matcher.* $end]} {
         return "matcher loop"
     }
     if {[string match *.macro/* $end]} {
         return "macro write"
     }
-    if {[string match u_beam_projection.* $start] && [string match u_beam_projection.* $end]} {
+    if {[string match ${::inst_prefix}u_beam_projection.* $start] && [string match ${::inst_prefix}u_beam_projection.* $end]} {
         return "beam projection"
     }
     return "other"

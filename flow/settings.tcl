@@ -2,11 +2,21 @@
 set row_height 0.27
 set site_width 0.054
 
+# block and its instance paths
+# the derivative's top wraps cowbell_sch, which prefixes every instance path
+set block_name [expr {[info exists ::env(BLOCK)] ? $::env(BLOCK) : "cowbell_sch"}]
+set inst_prefix [expr {[info exists ::env(INST_PREFIX)] ? $::env(INST_PREFIX) : ""}]
+
 # floorplan
 set target_utilisation 0.54
-# the outline of release 1.0 is held, since the SoC floorplan and the LEF
-# rest on it. the width at the target utilisation is reported beside it.
-set held_width 200.664
+# cowbell_sch holds the outline of release 1.0, since the SoC floorplan and
+# the LEF rest on it. the width at the target utilisation is reported beside
+# it. the derivative takes that width.
+if {$block_name eq "cowbell_sch"} {
+    set held_width 200.664
+}
+# the notch clears the same precoder buffer under either block
+set notch_min {100.332 44.82}
 set aspect_ratio 1.5
 set macro_halo 2.0
 set profile_channel_min 12.3

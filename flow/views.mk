@@ -1,4 +1,4 @@
-VIEWS_DIR ?= build/views
+VIEWS_DIR ?= $(BUILD)/views
 VIEW_ODB ?= $(FLOW_DIR)/6_final.odb
 # estimated parasitics on an unrouted database, for development only
 VIEW_ESTIMATE ?= 0
@@ -52,8 +52,8 @@ views_handoff:
 			|| cp $(FLOW_DIR)/6_final.$$suffix $(VIEWS_DIR)/$(TOP).$$suffix; \
 	done
 	@for mode in func shift ports; do \
-		cmp -s constraints/$(TOP)_$$mode.sdc $(VIEWS_DIR)/$(TOP)_$$mode.sdc \
-			|| cp constraints/$(TOP)_$$mode.sdc $(VIEWS_DIR)/$(TOP)_$$mode.sdc; \
+		cmp -s constraints/cowbell_sch_$$mode.sdc $(VIEWS_DIR)/$(TOP)_$$mode.sdc \
+			|| cp constraints/cowbell_sch_$$mode.sdc $(VIEWS_DIR)/$(TOP)_$$mode.sdc; \
 	done
 
 # pin table of the final database

@@ -12,6 +12,7 @@
 import argparse
 import fnmatch
 import gzip
+import os
 import re
 import time
 
@@ -605,16 +606,20 @@ class Design:
         return reached
 
 
+# the derivative's wrapper prefixes every instance path
+MATCHER = os.environ.get("INST_PREFIX", "") + "u_matcher"
+
+
 def matcher_loop(design):
-    # cells on paths from u_matcher registers and macro pins to u_matcher ones
+    # cells on paths from matcher registers and macro pins to matcher ones
     starts = np.zeros(len(design.names), dtype=bool)
     for position, net in enumerate(design.arc_net):
         if design.arc_driver[position] < 0 \
-                and any(name.startswith("u_matcher") for name in design.start_names.get(net, ())):
+                and any(name.startswith(MATCHER) for name in design.start_names.get(net, ())):
             starts[design.arc_node[position]] = True
     ends = np.zeros(len(design.names), dtype=bool)
     for node, name, register in zip(design.endpoint_node, design.endpoint_name, design.endpoint_register):
-        if register and name.startswith("u_matcher"):
+        if register and name.startswith(MATCHER):
             ends[node] = True
     return design.cone(starts, True) & design.cone(ends, False)
 
@@ -943,7 +948,7 @@ def main():
     resizable = (design.size_count > 1) & ~design.fixed
     loop = matcher_loop(design)
     groups = (("matcher loop", loop & resizable), ("other logic", ~loop & resizable & (design.slack > 0)))
-    loop_end = design.endpoint_register & np.array([name.startswith("u_matcher") for name in design.endpoint_name])
+    loop_end = design.endpoint_register & np.array([name.startswith(MATCHER) for name in design.endpoint_name])
 
     sizes = placed.copy()
     results = []

@@ -1,14 +1,14 @@
 PYTHON ?= python3
-SCAN_DIR := build/scan
-SCAN_ODB := build/flow/4_place.odb
-SCAN_PLACED_NETLIST := build/flow/4_place.v
+SCAN_DIR := $(BUILD)/scan
+SCAN_ODB := $(FLOW_DIR)/4_place.odb
+SCAN_PLACED_NETLIST := $(FLOW_DIR)/4_place.v
 SCAN_NETLIST ?= $(SCAN_PLACED_NETLIST)
 SCAN_SIMULATOR ?= icarus
 
 .PHONY: scan-shift
 
 scan-shift: $(filter $(SCAN_PLACED_NETLIST),$(SCAN_NETLIST))
-	$(PYTHON) scripts/scan_shift.py --simulator $(SCAN_SIMULATOR) $(SCAN_NETLIST)
+	$(PYTHON) scripts/scan_shift.py --simulator $(SCAN_SIMULATOR) --top $(BLOCK) --work $(SCAN_DIR) $(SCAN_NETLIST)
 
 # The netlist is rewritten when it is missing or older than the database. The
 # database is not a prerequisite, because that would start the flow.

@@ -1,0 +1,60 @@
+include = "signoff/cowbell_sch_u64.limits.toml"
+design = "design_u64.json"
+
+[files]
+synth = "build/u64/flow/1_synth.v"
+odb = "build/u64/flow/6_final.odb"
+gds = "build/u64/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cowbell_sch_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cowbell_sch_shift.sdc"]
+
+# scan ports and the clock pin sit on the north edge and take its budget
+[[timing.port]]
+name = ["scan_*", "clk"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.510]
+output_ns = [0.0, 0.510]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# in scan shift every port keeps its functional budget
+[[timing.port]]
+name = ["west_*", "east_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 2
+
+[[timing.port]]
+name = ["grant_*", "slot_strobe", "carrier_id*", "rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 0.510]
+output_ns = [0.0, 0.510]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# the three kit macros, with the project's own simulation models
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop after the floorplan and stitches eight chains after global placement"
