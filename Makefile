@@ -3,23 +3,9 @@ SHELL := /bin/bash
 PYTHON ?= python3
 export TMPDIR := /tmp
 
-# the hardened block: cowbell_sch (48 users) or cowbell_sch_u64 (64 users)
-BLOCK ?= cowbell_sch
-ifeq ($(BLOCK),cowbell_sch)
-BUILD := build
-BLOCK_RTL :=
-INST_PREFIX :=
-else ifeq ($(BLOCK),cowbell_sch_u64)
-BUILD := build/u64
-BLOCK_RTL := rtl/u64/cowbell_sch_u64.sv
-INST_PREFIX := u_sch.
-else
-$(error BLOCK must be cowbell_sch or cowbell_sch_u64, not $(BLOCK))
-endif
-SIGNOFF_CONFIG := signoff/$(BLOCK).toml
-export BLOCK INST_PREFIX
+include flow/block.mk
 
-.PHONY: all model cases signoff-function signoff-early ci signoff release handoff clean
+.PHONY: all model cases signoff-function signoff-function-u64 signoff-early ci signoff release handoff clean
 
 all: ci
 
@@ -41,7 +27,12 @@ signoff-function:
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/4_place.odb
 
-ci: model cases bench xcheck signoff-function place check_register_names check_floorplan scan-shift signoff-early
+# the derivative's function checks, from the same sources
+signoff-function-u64:
+	signoff run signoff/cowbell_sch_u64.toml --only lock,design,bench -j 8
+
+ci: model cases bench xcheck signoff-function signoff-function-u64 place check_register_names check_floorplan \
+	scan-shift signoff-early
 
 # whole sign-off from a clean build. every check runs before the result
 # counts, the command's own first.

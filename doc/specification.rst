@@ -17,7 +17,7 @@ Level, clock and modes
 ================= ============================================================================
 Item              Value
 ================= ============================================================================
-Hardened level    ``cowbell_sch``, the only level, placed flat
+Hardened blocks   ``cowbell_sch`` (48 users) and its derivative ``cowbell_sch_u64`` (64 users), each placed flat
 Clock             ``clk``, 1.0172 ns in ``func`` (983.04 MHz, rounded down), 10 ns in ``shift``
 Modes             ``func`` (``scan_en`` held 0) and ``shift`` (``scan_en`` held 1)
 Reset             ``rst_n``, synchronous, active low, at least 4 cycles
@@ -331,6 +331,72 @@ the clock at the centre. No pin sits on the south edge. Signals route on M1 to M
 (vertical) straps over M1 and M2 followpins, with via stacks to the macros' M4 supply pins and block supply pins on M9.
 LVT is the base library, and SLVT is limited to 35% of cells. About 200 tied-off spare cells, spread by region, are
 placed for later metal-only changes.
+
+Derivative at 64 users
+----------------------
+
+``cowbell_sch_u64`` is the frozen RTL at ``NUM_USERS`` = 64, hardened as a second block beside ``cowbell_sch``. Its
+top module (``rtl/u64/cowbell_sch_u64.sv``) instantiates ``cowbell_sch`` as ``u_sch`` with the parameter set and adds
+nothing, so clock, modes, reset and every port name, width, edge and budget are those of ``cowbell_sch``. The extra
+level prefixes every instance path with ``u_sch.``, and the flow takes that prefix from one variable
+(``INST_PREFIX``). An SoC places four instances of one kind, never both kinds in one array.
+
+At 64 users the block has four score lanes and four profile macros, seven macros in all. The matcher argmax reduces
+64 candidates to eight groups and then to one, the winner's beam fans out to 64 users, and the eligibility update
+covers 64 users, in the same five-cycle loop. Scoring still takes 16 cycles a subband, so the slot length is unchanged.
+With four 256x128 macros at 1.5 mW and three others at 0.8 mW, the assumed SRAM power is 8.4 mW.
+
+Size
+~~~~
+
+The release 1.1 flow (clock gates from synthesis, scan, sizing) synthesises 63,462 cells at 64 users, against the
+70,320 of the release 1.0 trial. Scan, taps, the tree and the repair buffers add about 5,700, so about 69,000 placed
+cells are expected with this flow, against the ceiling of 100,000. The plan of about 66,000 is exceeded by about 5%,
+mostly by the hold buffers of the larger tree. The units' shares at 64 users, from the same synthesis that keeps the
+hierarchy (``make unit_cells BLOCK=cowbell_sch_u64``), are below. The matcher grows by 6,500 cells and the score lanes
+and rate history by one lane's worth, while beam projection and the tables keep their size.
+
+.. include:: unit_cells_u64.rst
+
+Outline
+~~~~~~~
+
+The outline follows from the definition of section Floorplan at 54% starting utilisation, with the first synthesis at
+64 users (run 20):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - A_sc, synthesised cells
+     - 7,954.4 um²
+   * - scan flop growth (11,640 flops)
+     - 848.6 um²
+   * - A_sc with scan and taps
+     - 8,960.7 um²
+   * - A_m, seven macros
+     - 6,574.3 um²
+   * - A_k, halos and channels
+     - 1,395.0 um²
+   * - width at 54%
+     - 210.3 um (the leg rule needs 183 um)
+   * - W x H
+     - 210.384 x 140.94 um, snapped to the placement grid
+   * - notch
+     - 105.192 x 46.98 um
+   * - utilisation at the floorplan
+     - 53.9%
+
+The bounding box is 29,651.5 um², which sets the derivative's outline goal of at most 29,652 um². The notch is
+larger than the 48-user block's 100.332 x 44.82 um in both directions, so it clears the same precoder buffer.
+
+The regions are those of section Floorplan. Profiles 0 and 1 fill the south-west leg in R180 and MX, and profiles 2
+and 3 the south-east leg as its mirror image (R180 and MX, profile 3 flush with the east edge), so each leg's pin edges
+face one shared channel. The channels are 19.2 um wide, which leaves 15.2 um between the halos. That is above the
+14 um below which rows get no tap, so the channels keep their rows, take logic, and hold the clock buffers at the
+macro clock pins at their feet, and the pocket of the 48-user block is not needed. Stream and north pins keep the order
+and layers of ``cowbell_sch`` at the derivative's own offsets.
 
 Verification
 ------------

@@ -16,7 +16,7 @@ report_tree_stage 6_2_eco_before
 set block [ord::get_db_block]
 set places [dict create]
 foreach inst [$block getInsts] {
-    dict set places [$inst getName] [$inst getLocation]
+    dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 global_route -start_incremental
 # repair_design judges slew at one corner of the two loaded. in run 13 it left
@@ -24,6 +24,10 @@ global_route -start_incremental
 # both), which only a session with FF alone showed. a margin of 10% on the
 # limit covers the 6% by which FF exceeded SS on that net.
 repair_design -slew_margin 10
+# the routed derivative misses setup by a few ps where one register fans out to
+# the write data of four profile macros (run 20). setup is repaired before hold,
+# so that hold buffers are not put on paths that setup repair then reshapes.
+repair_timing -setup -repair_tns 100
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 detailed_placement
@@ -40,7 +44,8 @@ set touched [dict create]
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $places $name] || [dict get $places $name] ne [$inst getLocation]} {
+    if {![dict exists $places $name]
+            || [dict get $places $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
         lappend changed $inst
     }
 }

@@ -1,3 +1,4 @@
+include flow/block.mk
 FLOW_DIR := $(BUILD)/flow
 FLOW_SCRATCH := $(BUILD)/flow_scratch
 FLOW_HOME ?= /opt/orfs/flow
@@ -160,9 +161,10 @@ include flow/views.mk
 # cells and area unit by unit, from a synthesis that keeps the hierarchy, for
 # the size plan of the specification
 UNIT_DIR := $(BUILD)/unit_cells
-unit_cells: doc/unit_cells.rst
+UNIT_TABLE := doc/unit_cells$(if $(INST_PREFIX),_u64).rst
+unit_cells: $(UNIT_TABLE)
 $(UNIT_DIR)/unit_stat.rpt: $(RTL_FILES) scripts/unit_cells.tcl
 	@mkdir -p $(UNIT_DIR)
 	RTL_FILES="$(RTL_FILES)" UNIT_DIR=$(UNIT_DIR) yosys -q -l $(UNIT_DIR)/unit_cells.log -c scripts/unit_cells.tcl
-doc/unit_cells.rst: $(UNIT_DIR)/unit_stat.rpt scripts/unit_table.py
+$(UNIT_TABLE): $(UNIT_DIR)/unit_stat.rpt scripts/unit_table.py
 	python3 scripts/unit_table.py $< $@

@@ -40,7 +40,7 @@ proc vt_counts {} {
 }
 
 proc unit_of {name} {
-    set name [string map {\\ {}} $name]
+    set name [string map [list \\ {} $::inst_prefix {}] $name]
     if {[regexp {^(u_[a-z_]+|g_lane\[[0-9]+\]\.u_[a-z_]+)} $name unit]} {
         return $unit
     }

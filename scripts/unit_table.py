@@ -2,6 +2,7 @@
 """Cells and area by unit, as a reStructuredText table, from the statistics of `make unit_cells`."""
 
 import collections
+import os
 import re
 import sys
 
@@ -12,6 +13,10 @@ CELL = re.compile(r"^\s+(\d+)\s+(\S+)\s+(\S+_ASAP7_75t_\S+|fake\S+)$")
 def unit_of(path):
     # cowbell_sch.u_matcher.conflict_ram -> u_matcher; g_lane[1].u_score_lane -> u_score_lane
     parts = path.split(".")[1:]
+    # the derivative's wrapper level
+    prefix = [part for part in os.environ.get("INST_PREFIX", "").split(".") if part]
+    if parts[:len(prefix)] == prefix:
+        parts = parts[len(prefix):]
     if not parts:
         return "top level"
     if parts[0].startswith("g_lane[") and len(parts) > 1:

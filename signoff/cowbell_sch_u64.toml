@@ -6,6 +6,12 @@ synth = "build/u64/flow/1_synth.v"
 odb = "build/u64/flow/6_final.odb"
 gds = "build/u64/flow/6_final.gds"
 
+# outline at 54% starting utilisation for the first synthesis at 64 users:
+# 210.384 x 140.94 um bounding box (specification, Derivative at 64 users)
+[[goal]]
+figure = "die_area_um2"
+max = 29652
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cowbell_sch_func.sdc"]
