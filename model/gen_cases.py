@@ -4,6 +4,7 @@ import os
 import random
 import sys
 import tempfile
+import textwrap
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -16,6 +17,7 @@ from cowbell_model import (BOUNDARY, KIND_CARRIER, KIND_END, KIND_GARBAGE, KIND_
 CASE_NAMES = ('workload', 'stream', 'projection', 'matcher', 'backpressure', 'config', 'errors', 'reset_mid',
               'reset_random', 'rate', 'profile_contention')
 CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), 'tests', 'cases')
+DERIVATIVE_FOLDERS = ('u64',)
 
 SPACING = model.ACCEPT_SPACING
 WINDOW_BEFORE = model.ESTIMATE_LEAD
@@ -339,6 +341,260 @@ def beam_of(slot, subband, user):
         if granted_user == user:
             return beam
     return None
+
+
+# model trace
+
+class SlotState:
+    def __init__(self, state, stale):
+        n = state.num_users
+        self.mask = list(state.mask)
+        self.recip = list(state.recip)
+        self.stale = stale
+        self.noise_floor = state.noise_floor
+        self.se_table = list(state.se_table)
+        self.rows = list(state.banks[state.bank])
+        self.profiles = [[state.profiles[user][subband][0] for subband in range(SUBBANDS)] for user in range(n)]
+        self.slot = None
+
+
+class TracedModel(model.Model):
+    def __init__(self, num_users):
+        super().__init__(num_users)
+        self.states = []
+        self.estimates = []
+        self.stale = None
+
+    def accept(self, cycle):
+        self.stale = list(self.recip)
+        super().accept(cycle)
+
+    def schedule(self, cycle):
+        state = SlotState(self, self.stale)
+        super().schedule(cycle)
+        state.slot = self.result.slots[-1]
+        self.states.append(state)
+
+    def write_profile(self, user, subband, samples, start, end):
+        self.estimates.append((user, subband))
+        super().write_profile(user, subband, samples, start, end)
+
+
+# the scoring of model.Model.schedule, kept apart so that single inputs can be changed
+def candidates(state, subband, mask=None, recip=None):
+    mask = state.mask if mask is None else mask
+    recip = state.recip if recip is None else recip
+    found = []
+    for user in range(len(state.mask)):
+        beam, power = state.profiles[user][subband]
+        se, value = model.score(power, state.noise_floor, state.se_table, recip[user])
+        if mask[user] and power != 0 and se != 0:
+            found.append((user, value, beam))
+    return found
+
+
+# model.match with every round kept: the winner and the best entry of each group of eight
+def rounds(found, rows):
+    eligible = {user: (value, beam) for user, value, beam in found}
+    kept = []
+    while eligible and len(kept) < model.LAYERS:
+        groups = {}
+        for user, (value, _) in eligible.items():
+            best = groups.get(user // 8)
+            if best is None or (value, -user) > (eligible[best][0], -best):
+                groups[user // 8] = user
+        winner = max(eligible, key=lambda user: (eligible[user][0], -user))
+        kept.append((winner, {group: (user, eligible[user][0]) for group, user in groups.items()}))
+        winner_beam = eligible[winner][1]
+        row = rows[winner_beam]
+        eligible = {user: entry for user, entry in eligible.items()
+                    if user != winner and entry[1] != winner_beam and not (row >> entry[1]) & 1}
+    return kept
+
+
+def slot_words(state, mask=None, recip=None):
+    words = []
+    for subband in range(SUBBANDS):
+        grants = model.match(candidates(state, subband, mask, recip), state.rows)
+        words += [model.grant_word(subband, layer, user, beam) for layer, (user, beam) in enumerate(grants)]
+    return words
+
+
+# reach at 64 users, measured on the model's trace of each case. Items with a bound must reach it.
+
+REACH_ITEMS = (
+    ('active', 'All users active', 'slots in which every mask bit is set', None),
+    ('granted', 'Every user granted', 'users granted at least once', 64),
+    ('mask_set', 'Mask bits 40 to 63 set', 'bits whose user is granted while the bit is set', 24),
+    ('mask_clear', 'Mask bits 40 to 63 clear', 'bits that change a slot\'s grants while clear, found by '
+                                               'matching the slot again with the bit set', 24),
+    ('rate_words', 'Rate words with four users live', 'words i whose users i, 16+i, 32+i and 48+i are all eligible '
+                                                      'in one slot with reciprocals below 65535', 16),
+    ('lane_three', 'Lane 3', 'users 48 to 63 scored as eligible', 16),
+    ('profile_three', 'Profile 3', 'profiles of users 48 to 63, by user and subband, written by an estimate and '
+                                   'then granted', None),
+    ('group_won', 'Eighth argmax group', 'rounds won by users 56 to 63', None),
+    ('group_lost', 'Eighth argmax group', 'rounds lost by an eligible user of 56 to 63', None),
+    ('group_tie', 'Eighth argmax group', 'rounds lost by users 56 to 63 on a score equal to the winner\'s', None),
+    ('winner_high', 'Winner above 47', 'grants to users 48 to 63', None),
+    ('full_slot', 'Full slot', 'slots with 16 grants in every subband', None),
+    ('update_high', 'Rate update of 64 users', 'slots whose grants change if users 48 to 63 keep the reciprocals '
+                                               'of the slot before', None),
+)
+
+
+# keys of per-slot items carry the case name, so that the sets of all cases can be joined
+def reach(name, traced):
+    n = traced.num_users
+    found = {item[0]: set() for item in REACH_ITEMS}
+    written_high = {key for key in traced.estimates if key[0] >= 48}
+    for number, state in enumerate(traced.states):
+        slot = state.slot
+        place = (name, number)
+        require(slot_words(state) == slot.words, "%s: trace of slot %d disagrees with the model" % place)
+        granted_pairs = {(user, subband) for subband in range(SUBBANDS) for user, _ in slot.grants[subband]}
+        granted_users = {user for user, _ in granted_pairs}
+        if all(state.mask):
+            found['active'].add(place)
+        found['granted'] |= granted_users
+        found['winner_high'] |= {place + pair for pair in granted_pairs if pair[0] >= 48}
+        found['profile_three'] |= {(name,) + pair for pair in granted_pairs if pair in written_high}
+        if grants_per_subband(slot) == [model.LAYERS] * SUBBANDS:
+            found['full_slot'].add(place)
+
+        live = set()
+        for subband in range(SUBBANDS):
+            scored = candidates(state, subband)
+            live |= {user for user, _, _ in scored}
+            kept = rounds(scored, state.rows)
+            require([winner for winner, _ in kept] == [user for user, _ in slot.grants[subband]],
+                    "%s: rounds of slot %d disagree with the model" % place)
+            for round_number, (winner, groups) in enumerate(kept):
+                best = groups.get(7)
+                key = place + (subband, round_number)
+                if best is None:
+                    continue
+                if winner // 8 == 7:
+                    found['group_won'].add(key)
+                else:
+                    found['group_lost'].add(key)
+                    if best[1] == groups[winner // 8][1]:
+                        found['group_tie'].add(key)
+        found['lane_three'] |= {user for user in live if user >= 48}
+        for word in range(16):
+            users = [word + 16 * lane for lane in range(n // 16)]
+            if n >= 64 and all(user in live and state.recip[user] < 65535 for user in users):
+                found['rate_words'].add(word)
+
+        for user in range(40, n):
+            if state.mask[user] and user in granted_users:
+                found['mask_set'].add(user)
+            if not state.mask[user] and user not in found['mask_clear']:
+                flipped = list(state.mask)
+                flipped[user] = True
+                for subband in range(SUBBANDS):
+                    if model.match(candidates(state, subband, flipped), state.rows) != slot.grants[subband]:
+                        found['mask_clear'].add(user)
+                        break
+
+        if state.stale is not None and n > 48:
+            mixed = state.recip[:48] + state.stale[48:]
+            if slot_words(state, recip=mixed) != slot.words:
+                found['update_high'].add(place)
+    return found
+
+
+def reach_rows(summary, baseline):
+    rows = []
+    for key, item, measure, bound in REACH_ITEMS:
+        total = set().union(*(stats['reach'][key] for stats in summary.values()))
+        before = set().union(*(stats['reach'][key] for stats in baseline.values()))
+        if bound is not None:
+            require(len(total) == bound, "64-user cases reach %d of %d for %s" % (len(total), bound, measure))
+        require(total, "64-user cases never reach %s" % measure)
+        cases = ', '.join('%s %d' % (name, len(stats['reach'][key])) for name, stats in summary.items()
+                          if stats['reach'][key])
+        count = '%d of %d' % (len(total), bound) if bound is not None else '%d' % len(total)
+        rows.append((item, measure, count, '%d' % len(before), cases))
+    return rows
+
+
+README_HEAD = """Testbench cases at 64 users
+===========================
+
+These cases serve the derivative ``cowbell_sch_u64``, which is ``cowbell_sch`` built at ``NUM_USERS = 64``.
+Every file in this folder is generated by ``model/gen_cases.py`` from the reference model in
+``model/cowbell_model.py`` at 64 users, and must not be edited by hand. The testbench reads them when it is built
+with the define ``COWBELL_U64``. The cases keep the names, seeds and plans of the 48-user cases one folder up, and
+where a plan leaves users 48 to 63 idle, its 64-user version adds stimulus for them.
+
+Both sets are regenerated, and checked against the committed copies, with::
+
+   python3 model/gen_cases.py
+   python3 model/gen_cases.py --check
+
+The check also fails when the 64-user cases stop reaching an item of the reach table below.
+
+Cases
+-----
+
+====================== ======== ===== ===== ==================================================================
+Case                   Cycles   Words Slots Added at 64 users
+====================== ======== ===== ===== ==================================================================
+"""
+
+README_ADDED = {
+    'workload': 'Users of the whole range, every mask bit set',
+    'stream': '',
+    'projection': '',
+    'matcher': 'Two users of group seven in the subband 0 ties, close scores in groups six and seven in '
+               'subband 14, SE steps against lane 3 in subband 15, user 59 inactive in the second slot. A third '
+               'slot gives each subband one winner whose conflict row holds every beam of odd parity, and every '
+               'user meets that row on a beam and on its complement',
+    'backpressure': 'Users of the whole range, every mask bit set',
+    'config': '',
+    'errors': 'An estimate for user 64 is malformed',
+    'reset_mid': '',
+    'reset_random': 'Users of the whole range, then a minimum reset at every offset from 0 to 105 cycles after '
+                    'the last word of an estimate, each followed by a slot that shows the profile still cleared',
+    'rate': 'Four more slots: three with every user in four subbands at SE 40,000 to 54,000, and one with users '
+            '40 to 63 masked off',
+    'profile_contention': 'Users 52 and 61 among the users whose profiles change',
+}
+
+README_REACH = """
+Reach
+-----
+
+The generator runs each case through the model with a trace of every slot: the mask, noise floor, SE table,
+conflict rows, reciprocals and profiles that the slot was scored with. It scores and matches every slot again from
+that trace, stops with an error where the result differs from the model's grants, and counts the items below. A
+slot is also matched again with one input changed, where an item asks whether that input decides a grant. Counts are
+distinct over all cases. The column at 48 users applies the same measure to the 48-user cases.
+
+"""
+
+
+def write_readme(folder, summary, baseline):
+    lines = [README_HEAD.rstrip('\n')]
+    for name, stats in summary.items():
+        added = textwrap.wrap(README_ADDED[name] or '--', 66)
+        lines.append('%-22s %-8s %-5s %-5s %s' % (name, '{:,}'.format(stats['cycles']), '{:,}'.format(stats['words']),
+                                                  stats['slots'], added[0]))
+        lines.extend(' ' * 44 + line for line in added[1:])
+    lines.append('====================== ======== ===== ===== '
+                 '==================================================================')
+    lines.append(README_REACH.rstrip('\n'))
+    lines.append('')
+    lines.append('.. list-table::')
+    lines.append('   :header-rows: 1')
+    lines.append('')
+    header_row = ('Item', 'Measure', 'At 64 users', 'At 48 users', 'Cases at 64 users')
+    for row in (header_row,) + tuple(reach_rows(summary, baseline)):
+        lines.append('   * - %s' % row[0])
+        lines.extend('     - %s' % cell for cell in row[1:])
+    with open(os.path.join(folder, 'README.rst'), 'w') as handle:
+        handle.write('\n'.join(lines) + '\n')
 
 
 # cases
@@ -750,6 +1006,33 @@ def case_matcher(num_users):
             report(upper, subband, next(beams), level(se))
             report(lower, subband, next(beams), level(se - 1))
 
+    # above 48 users: two of group seven join the ties of subband 0, groups six and seven take subband 14, and
+    # subband 15 steps lane 3 against the others. User 59 sits out the second slot.
+    close_subbands = {9: range(0, 16), 10: range(16, 32), 11: range(32, 48)}
+    if num_users > 48:
+        wide_rng = random.Random(4042)
+        high_users = list(range(48, num_users))
+        active += high_users
+        second_active += [user for user in high_users if user != 59]
+        for user, beam in ((60, 8), (57, 9)):
+            report(user, 0, beam, 30)
+        for group in range(6, num_users // 8):
+            members = range(8 * group, 8 * group + 8)
+            while True:
+                scores = dict(zip(members, wide_rng.sample(close_scores, 8)))
+                if all(covered(scores, [user for user in members if user in users])
+                       for users in (active, second_active)):
+                    break
+            group_scores.update(scores)
+        close_subbands[14] = range(48, num_users)
+        for user, beam in zip(high_users, wide_rng.sample(free_beams, len(high_users))):
+            report(user, 14, beam, level(group_scores[user] + 1))
+        steps[15] = [(50, 13, 65535), (34, 62, 21845), (58, 29, 16384), (17, 55, 8)]
+        beams = iter(wide_rng.sample(free_beams, 2 * len(steps[15])))
+        for upper, lower, se in steps[15]:
+            report(upper, 15, next(beams), level(se))
+            report(lower, 15, next(beams), level(se - 1))
+
     cycle = case.send(cycle, se_words(carrier, table, rng))
     cycle = case.send(cycle, noise_words(carrier, noise_floor, rng))
     cycle = case.send(cycle, mask_words(carrier, active, rng))
@@ -766,11 +1049,18 @@ def case_matcher(num_users):
     cycle = case.send(cycle, mask_words(carrier, second_active, rng))
     second = first + SPACING
     case.strobe(second)
-    case.end(second + TAIL)
+    if num_users > 48:
+        sweep_check = conflict_sweep(case, second + WINDOW_AFTER + 20, second + 3 * SPACING)
+    else:
+        case.end(second + TAIL)
 
     def check(result):
+        require(len(result.slots) == 2 + (num_users > 48), "matcher slots")
+        if num_users > 48:
+            sweep_check(result.slots[2])
         slot = result.slots[0]
-        require(granted(slot, 0) == [40, 3, 7, 12, 25], "score ties %s" % granted(slot, 0))
+        ties = [40, 3, 7, 12, 25] + ([57, 60] if num_users > 48 else [])
+        require(granted(slot, 0) == ties, "score ties %s" % granted(slot, 0))
         require(granted(slot, 1) == [4, 1, 5], "one-way conflict %s" % granted(slot, 1))
         require(granted(slot, 2) == [4, 1, 2], "one-way conflict %s" % granted(slot, 2))
         require(granted(slot, 3) == [8, 10], "same beam %s" % granted(slot, 3))
@@ -782,8 +1072,8 @@ def case_matcher(num_users):
         require(granted(second_slot, 7) == [45, 44] and 12 not in granted(second_slot, 0), "mask change")
         for number, users in enumerate((active, second_active)):
             slot = result.slots[number]
-            for subband in (9, 10, 11):
-                members = [user for user in range(16 * (subband - 9), 16 * (subband - 8)) if user in users]
+            for subband, group_users in close_subbands.items():
+                members = [user for user in group_users if user in users]
                 expected = sorted(members, key=lambda user: (-group_scores[user], user))
                 require(granted(slot, subband) == expected, "close scores %s" % granted(slot, subband))
             for subband, pairs in steps.items():
@@ -792,6 +1082,68 @@ def case_matcher(num_users):
                 require(granted(slot, subband) == expected, "SE steps %s" % granted(slot, subband))
     case.expect_check(check)
     return case
+
+
+def parity(value):
+    return bin(value).count('1') % 2
+
+
+# One winner a subband, on beam 0, whose conflict row holds every beam of odd parity. Any single wrong bit in the
+# beam by which a user's conflict bit is looked up then flips whether that user is granted. Each user meets the row
+# twice, on a beam and on its complement, so that every bit is seen at both values.
+def conflict_sweep(case, free, strobe):
+    rng = random.Random(4043)
+    carrier = case.carrier
+    num_users = case.num_users
+    noise_floor = 880
+    winner_beam = 0
+    row = sum(1 << beam for beam in range(64) if parity(beam))
+
+    # old profiles fall to SNR index 3 or below, where the table is 0
+    table = [0] * 64
+    for index, se in zip(range(4, 10), (9000, 10000, 11000, 12000, 13000, 65535)):
+        table[index] = se
+
+    winners = [(5 * subband + 2) % num_users for subband in range(SUBBANDS)]
+    exposures = []
+    for user in range(num_users):
+        beam = rng.randint(1, 62)
+        exposures += [(user, beam), (user, 63 - beam)]
+
+    # eight exposures a subband, no user or beam twice in one subband
+    groups = None
+    while groups is None:
+        rng.shuffle(exposures)
+        groups = [[] for _ in range(SUBBANDS)]
+        for user, beam in exposures:
+            fits = [group for subband, group in enumerate(groups) if len(group) < 8 and user != winners[subband]
+                    and all(user != other and beam != taken for other, taken in group)]
+            if not fits:
+                groups = None
+                break
+            min(fits, key=len).append((user, beam))
+
+    cycle = case.send(free, se_words(carrier, table, case.rng))
+    cycle = case.send(cycle, noise_words(carrier, noise_floor, case.rng))
+    cycle = case.send(cycle, mask_words(carrier, range(num_users), case.rng))
+    cycle = case.send(cycle, rows_words(carrier, winner_beam, [row], case.rng))
+    cycle = case.send(cycle, select_words(carrier, 0, case.rng))
+    for subband, group in enumerate(groups):
+        cycle = case.estimate(cycle, winners[subband], subband, tuned_estimate(winner_beam, *bucket(noise_floor, 9)))
+        for user, beam in group:
+            cycle = case.estimate(cycle, user, subband, tuned_estimate(beam, *bucket(noise_floor, rng.randint(4, 8))))
+    require(cycle < strobe - WINDOW_BEFORE, "conflict sweep runs into its window")
+    case.strobe(strobe)
+    case.end(strobe + TAIL)
+
+    def check(slot):
+        require(slot.bank == 0, "conflict sweep bank")
+        for subband, group in enumerate(groups):
+            expected = {winners[subband]} | {user for user, beam in group if not parity(beam)}
+            grants = granted(slot, subband)
+            require(grants[0] == winners[subband] and set(grants) == expected,
+                    "conflict sweep in subband %d %s" % (subband, grants))
+    return check
 
 
 def case_backpressure(num_users):
@@ -1170,15 +1522,55 @@ def case_reset_random(num_users):
     cycle, keys = scenario(long_reset + 37 + model.FIRST_TAKEN_CYCLE, rng.sample(range(num_users), 12), range(5))
     fourth = cycle + WINDOW_BEFORE + 20
     case.strobe(fourth)
-    case.end(fourth + TAIL)
+    sweep = []
+    if num_users > 48:
+        sweep = reset_sweep(case, fourth + WINDOW_AFTER + 100)
+    else:
+        case.end(fourth + TAIL)
 
     def check(result):
-        require(result.expect().count(BOUNDARY) == 2, "reset_random boundaries")
-        require(len(result.slots) == 4, "reset_random slots")
+        require(result.expect().count(BOUNDARY) == 2 + len(sweep), "reset_random boundaries")
+        require(len(result.slots) == 4 + len(sweep), "reset_random slots")
         numbers = [slot.number for slot in result.slots]
-        require(numbers == [0, 0, 1, 0], "slot numbers %s" % numbers)
+        require(numbers == [0, 0, 1, 0] + [0] * len(sweep), "slot numbers %s" % numbers)
+        for slot in result.slots[4:]:
+            require(slot.words == [] and slot.status & 0xFFFFFF == 0, "reset sweep slot %d" % slot.number)
     case.expect_check(check)
     return case
+
+
+# A minimum reset at every offset from 0 to 105 cycles after the last word of an estimate, which covers the
+# projection of that estimate. After each, an estimate of an inactive user restarts the projection, and a slot
+# shows that the user of the cut projection still has no profile. Returns the offsets.
+def reset_sweep(case, free):
+    rng = random.Random(9091)
+    carrier = case.carrier
+    num_users = case.num_users
+    table = spectral_table()
+    offsets = list(range(106))
+
+    cut = rng.randrange(num_users)
+    cycle = case.estimate(free, cut, rng.randrange(SUBBANDS), tuned_estimate(rng.randrange(64), 700, 740))
+    for index, offset in enumerate(offsets):
+        reset = cycle - 1 + offset
+        case.reset(reset, MIN_RESET)
+        restart, following = rng.sample([user for user in range(num_users) if user != cut], 2)
+        cycle = case.send(reset + MIN_RESET + model.FIRST_TAKEN_CYCLE, se_words(carrier, table, case.rng))
+        active = [user for user in range(num_users) if user not in (restart, following)]
+        cycle = case.send(cycle, mask_words(carrier, active, case.rng))
+        cycle = case.estimate(cycle, restart, rng.randrange(SUBBANDS), tuned_estimate(rng.randrange(64), 600, 640))
+        strobe = cycle + 20
+        case.strobe(strobe)
+        if index + 1 == len(offsets):
+            case.end(strobe + TAIL)
+            break
+
+        # the next cut estimate ends so that its reset falls after the status word
+        cut = following
+        words = estimate_words(carrier, cut, rng.randrange(SUBBANDS), tuned_estimate(rng.randrange(64), 700, 740),
+                               case.rng)
+        cycle = case.send(strobe + 600 - offsets[index + 1] - len(words), words)
+    return offsets
 
 
 def case_rate(num_users):
@@ -1206,12 +1598,17 @@ def case_rate(num_users):
     slots = 12
     for index in range(slots):
         case.strobe(strobe + SPACING * index)
-    case.end(strobe + SPACING * (slots - 1) + TAIL)
+    if num_users > 48:
+        load_check = rate_load(case, strobe + 10, strobe + SPACING * slots, (single, first_pair, second_pair))
+    else:
+        case.end(strobe + SPACING * (slots - 1) + TAIL)
 
     def check(result):
-        require(len(result.slots) == slots, "rate slots")
+        if num_users > 48:
+            load_check(result.slots[slots:])
+        require(len(result.slots) == slots + 4 * (num_users > 48), "rate slots")
         winners = []
-        for slot in result.slots:
+        for slot in result.slots[:slots]:
             require(all(single in granted(slot, subband) for subband in range(SUBBANDS)), "single user lost")
             pair = [user for user in granted(slot, 0) if user != single]
             winners.append(pair[0])
@@ -1219,6 +1616,57 @@ def case_rate(num_users):
         require(changes >= 2, "pair ranking never changes: %s" % winners)
     case.expect_check(check)
     return case
+
+
+# Every user in four subbands and every subband with 16 users on distinct beams, at SE values high enough that
+# two full slots take each average past 262144. The third slot is then scored with a reciprocal below 65535 for
+# every user, and the fourth with users 40 and up masked off.
+def rate_load(case, free, first, earlier):
+    rng = random.Random(1003)
+    carrier = case.carrier
+    num_users = case.num_users
+    noise_floor = 600
+    table = [0] * 10 + [34000 + 500 * index for index in range(10, 64)]
+
+    layout = {}
+    for subband in range(SUBBANDS):
+        users = [user for user in range(num_users) if user % 4 == subband % 4]
+        for user, beam in zip(users, rng.sample(range(64), len(users))):
+            layout[(user, subband)] = tuned_estimate(beam, *bucket(noise_floor, rng.randint(12, 40)))
+
+    # users inactive until now take their profiles during the first slots
+    cycle = free
+    for (user, subband), samples in sorted(layout.items()):
+        if user not in earlier:
+            cycle = case.estimate(cycle, user, subband, samples)
+    require(cycle < first - 3 * SPACING, "rate load profiles run late")
+
+    # the users active so far change theirs between two windows
+    cycle = first - SPACING + WINDOW_AFTER + 20
+    cycle = case.send(cycle, se_words(carrier, table, case.rng))
+    cycle = case.send(cycle, noise_words(carrier, noise_floor, case.rng))
+    cycle = case.send(cycle, mask_words(carrier, range(num_users), case.rng))
+    for (user, subband), samples in sorted(layout.items()):
+        if user in earlier:
+            cycle = case.estimate(cycle, user, subband, samples)
+    require(cycle < first - WINDOW_BEFORE, "rate load changes run into the window")
+
+    strobes = [first + SPACING * index for index in range(4)]
+    for strobe in strobes:
+        case.strobe(strobe)
+    case.send(strobes[2] + WINDOW_AFTER + 20, mask_words(carrier, range(40), case.rng))
+    case.end(strobes[-1] + TAIL)
+
+    def check(slots):
+        require(len(slots) == 4, "rate load slots")
+        for slot in slots[:3]:
+            require(grants_per_subband(slot) == [16] * SUBBANDS, "rate load slot %d is not full" % slot.number)
+            for subband in range(SUBBANDS):
+                require(sorted(granted(slot, subband)) == [user for user in range(num_users) if user % 4 == subband % 4],
+                        "rate load users in subband %d" % subband)
+        require(all(user < 40 for subband in range(SUBBANDS) for user in granted(slots[3], subband)),
+                "masked users granted")
+    return check
 
 
 def case_profile_contention(num_users):
@@ -1231,7 +1679,7 @@ def case_profile_contention(num_users):
     noise_floor = 380
     shared_beam = 27
     crowd = [0, 1, 2]
-    movers = list(range(4, 12))
+    movers = list(range(4, 12)) + ([52, 61] if num_users > 48 else [])
     cycle = case.send(cycle, se_words(carrier, table, rng))
     cycle = case.send(cycle, noise_words(carrier, noise_floor, rng))
     cycle = case.send(cycle, mask_words(carrier, crowd + movers, rng))
@@ -1311,8 +1759,9 @@ def check_layout(case):
 def build(name, num_users):
     case = BUILDERS[name](num_users)
     events = check_layout(case)
+    traced = TracedModel(num_users)
     try:
-        result = model.predict(events, num_users)
+        result = traced.run(events)
     except model.Unpredictable as error:
         raise GeneratorError("%s: %s" % (name, error))
     for check in case.checks:
@@ -1334,10 +1783,17 @@ def build(name, num_users):
             expect.append('1%08x' % item)
     expect.append('000000000')
     words = sum(1 for item in result.expect() if item != BOUNDARY)
-    return stim, expect, {'cycles': events[-1][0] + 1, 'words': words, 'slots': len(result.slots)}
+    stats = {'cycles': events[-1][0] + 1, 'words': words, 'slots': len(result.slots), 'reach': reach(name, traced)}
+    return stim, expect, stats
 
 
-def write_all(folder, num_users, names=CASE_NAMES, quiet=False):
+def default_folder(num_users):
+    if num_users == model.NUM_USERS:
+        return CASES_DIR
+    return os.path.join(CASES_DIR, 'u%d' % num_users)
+
+
+def generate(folder, num_users, names=CASE_NAMES, quiet=False, baseline=None):
     summary = {}
     for name in names:
         stim, expect, stats = build(name, num_users)
@@ -1353,50 +1809,74 @@ def write_all(folder, num_users, names=CASE_NAMES, quiet=False):
     if not quiet:
         print('%-20s %7d cycles %6d words' % ('total', sum(s['cycles'] for s in summary.values()),
                                               sum(s['words'] for s in summary.values())))
+
+    # the reach table compares with the 48-user set, so it needs every case of both
+    if num_users > model.NUM_USERS and tuple(names) == CASE_NAMES:
+        if baseline is None:
+            baseline = {name: build(name, model.NUM_USERS)[2] for name in CASE_NAMES}
+        write_readme(folder, summary, baseline)
     return summary
 
 
-def check_committed(folder, num_users):
+def check_committed(folder, num_users, baseline=None):
     differences = []
     with tempfile.TemporaryDirectory() as scratch:
-        write_all(scratch, num_users, quiet=True)
-        for name in CASE_NAMES:
-            for file_name in ('stim.hex', 'expect.hex'):
-                fresh = os.path.join(scratch, name, file_name)
-                committed = os.path.join(folder, name, file_name)
-                if not os.path.exists(committed):
-                    differences.append('%s/%s is missing' % (name, file_name))
-                elif not filecmp.cmp(fresh, committed, shallow=False):
-                    differences.append('%s/%s differs' % (name, file_name))
+        summary = generate(scratch, num_users, quiet=True, baseline=baseline)
+        files = [os.path.join(name, file_name) for name in CASE_NAMES for file_name in ('stim.hex', 'expect.hex')]
+        if num_users > model.NUM_USERS:
+            files.append('README.rst')
+        for relative in files:
+            committed = os.path.join(folder, relative)
+            if not os.path.exists(committed):
+                differences.append('%s is missing' % relative)
+            elif not filecmp.cmp(os.path.join(scratch, relative), committed, shallow=False):
+                differences.append('%s differs' % relative)
     if os.path.isdir(folder):
         for entry in sorted(os.listdir(folder)):
-            if os.path.isdir(os.path.join(folder, entry)) and entry not in CASE_NAMES:
-                differences.append('%s is not a generated case' % entry)
-    return differences
+            if not os.path.isdir(os.path.join(folder, entry)) or entry in CASE_NAMES:
+                continue
+            if num_users == model.NUM_USERS and entry in DERIVATIVE_FOLDERS:
+                continue
+            differences.append('%s is not a generated case' % entry)
+    return differences, summary
 
 
 def main():
     parser = argparse.ArgumentParser(description='write the testbench cases from the reference model')
-    parser.add_argument('--out', default=CASES_DIR, help='case folder (default tests/cases)')
-    parser.add_argument('--users', type=int, default=model.NUM_USERS, choices=(48, 64, 80))
+    parser.add_argument('--users', type=int, choices=(48, 64, 80),
+                        help='one size only (default: 48 into tests/cases and 64 into tests/cases/u64)')
+    parser.add_argument('--out', help='case folder for the size given with --users')
     parser.add_argument('--check', action='store_true', help='fail if the committed cases differ from a fresh run')
     parser.add_argument('--case', action='append', choices=CASE_NAMES, help='write only this case')
     arguments = parser.parse_args()
+    if arguments.out and not arguments.users:
+        parser.error('--out needs --users')
+    sizes = [arguments.users] if arguments.users else [model.NUM_USERS, 64]
+    names = tuple(arguments.case) if arguments.case else CASE_NAMES
+    status = 0
+    baseline = None
     try:
-        if arguments.check:
-            differences = check_committed(arguments.out, arguments.users)
-            for line in differences:
-                print(line)
-            if differences:
-                print('cases are stale: run model/gen_cases.py')
-                return 1
-            print('cases match the generator')
-            return 0
-        write_all(arguments.out, arguments.users, arguments.case or CASE_NAMES)
+        for num_users in sizes:
+            folder = arguments.out or default_folder(num_users)
+            if arguments.check:
+                differences, summary = check_committed(folder, num_users, baseline)
+                for line in differences:
+                    print('%d users: %s' % (num_users, line))
+                if differences:
+                    print('%d-user cases are stale: run model/gen_cases.py' % num_users)
+                    status = 1
+                else:
+                    print('%d-user cases match the generator' % num_users)
+            else:
+                if len(sizes) > 1:
+                    print('%d users, %s' % (num_users, os.path.relpath(folder)))
+                summary = generate(folder, num_users, names, baseline=baseline)
+            if num_users == model.NUM_USERS and names == CASE_NAMES:
+                baseline = summary
     except GeneratorError as error:
         print('generator error: %s' % error, file=sys.stderr)
         return 1
-    return 0
+    return status
 
 
 if __name__ == '__main__':

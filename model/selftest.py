@@ -377,6 +377,16 @@ def test_model():
     check('overrun counted in the slot', result.expect()[2], model.status_word(0, 0, 1, 0, 0))
     check('second slot number', result.slots[1].status >> 24 & 63, 1)
 
+    # at 64 users the second mask word reaches users 40 to 63; at 48 the same stream loses user 63
+    events = configured([41, 63])
+    events += estimate(400, 63, 0, tone(9, 8000))
+    events += estimate(470, 41, 0, tone(6, 400))
+    events += [(900, KIND_STROBE, 0, 0), (5100, KIND_END, 0, 0)]
+    check('users 41 and 63 granted at 64 users', model.predict(events, 64).slots[0].grants[0], [(63, 9), (41, 6)])
+    result = model.predict(events, 48)
+    check('user 63 ignored at 48 users', result.slots[0].grants[0], [(41, 6)])
+    check('estimate of user 63 malformed at 48 users', result.slots[0].status, model.status_word(0, 0, 0, 0, 1))
+
     # reset windows
     events = base_events()
     events += [(4, KIND_STROBE, 0, 0), (100, KIND_STROBE, 0, 0), (259, KIND_STROBE, 0, 0)]

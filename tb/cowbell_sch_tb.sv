@@ -1,8 +1,19 @@
 `timescale 1ns/1ps
 
+// block under test and its cases
+`ifdef COWBELL_U64
+  `define COWBELL_BLOCK cowbell_sch_u64
+  `define COWBELL_USERS 64
+  `define COWBELL_CASES "tests/cases/u64"
+`else
+  `define COWBELL_BLOCK cowbell_sch
+  `define COWBELL_USERS 48
+  `define COWBELL_CASES "tests/cases"
+`endif
+
 module cowbell_sch_tb;
 
-  localparam int NUM_USERS = 64;
+  localparam int NUM_USERS = `COWBELL_USERS;
   localparam int STIM_DEPTH = 1 << 18;
   localparam int EXPECT_DEPTH = 1 << 14;
   localparam int QUEUE_DEPTH = 1024;
@@ -38,7 +49,7 @@ module cowbell_sch_tb;
   wire  [31:0] grant_data;
   wire  [7:0]  scan_out;
 
-  cowbell_sch dut (
+  `COWBELL_BLOCK dut (
     .clk         (clk),
     .rst_n       (rst_n),
     .west_valid  (west_valid),
@@ -59,7 +70,7 @@ module cowbell_sch_tb;
   logic [127:0] stim [0:STIM_DEPTH-1];
   logic [35:0]  expected [0:EXPECT_DEPTH-1];
   string        test_name = "";
-  string        case_dir = "tests/cases";
+  string        case_dir = `COWBELL_CASES;
   real          period_ns = 1.0172;
   int           end_index;
   longint       end_cycle;

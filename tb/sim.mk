@@ -1,13 +1,17 @@
+include flow/block.mk
 VERILATOR ?= verilator
 IVERILOG ?= iverilog
 VVP ?= vvp
 
-BENCH_DIR := build/bench
+BENCH_DIR := $(BUILD)/bench
 CASES := workload stream projection matcher backpressure config errors reset_mid reset_random rate profile_contention
 XCHECK_CASE ?= reset_mid
 PERIOD_NS := 1.0172
 
-SOURCES := tb/cowbell_sch_tb.sv $(wildcard rtl/*.sv) $(wildcard models/*.v)
+# COWBELL_U64 points the bench at the derivative and its cases
+BENCH_DEFINES := $(if $(filter cowbell_sch_u64,$(BLOCK)),COWBELL_U64)
+
+SOURCES := tb/cowbell_sch_tb.sv $(wildcard rtl/*.sv) $(BLOCK_RTL) $(wildcard models/*.v)
 BENCH := $(BENCH_DIR)/obj/Vcowbell_sch_tb
 XCHECK := $(BENCH_DIR)/xcheck.vvp
 
@@ -18,7 +22,8 @@ LAST_LINE = grep -v '^- ' $(1) | tail -n 1
 
 $(BENCH): $(SOURCES)
 	mkdir -p $(BENCH_DIR)
-	$(VERILATOR) --binary --timing -j 2 --top-module cowbell_sch_tb -Mdir $(BENCH_DIR)/obj $(SOURCES)
+	$(VERILATOR) --binary --timing -j 2 --top-module cowbell_sch_tb $(addprefix +define+,$(BENCH_DEFINES)) \
+	  -Mdir $(BENCH_DIR)/obj $(SOURCES)
 
 bench: $(BENCH)
 	@passed=0; failed=0; \
@@ -37,7 +42,7 @@ bench: $(BENCH)
 
 $(XCHECK): $(SOURCES)
 	mkdir -p $(BENCH_DIR)
-	$(IVERILOG) -g2012 -s cowbell_sch_tb -o $@ $(SOURCES)
+	$(IVERILOG) -g2012 -s cowbell_sch_tb $(addprefix -D,$(BENCH_DEFINES)) -o $@ $(SOURCES)
 
 # the bench fails on X or Z at grant_valid, east_valid or scan_out once the reset has acted
 xcheck: $(XCHECK)
