@@ -10,6 +10,7 @@ include flow/block.mk
 all: ci
 
 include flow/flow.mk
+include flow/flat.mk
 include tb/sim.mk
 include scripts/scan.mk
 
@@ -43,6 +44,7 @@ signoff: final views
 	$(MAKE) path_classes || status=1; \
 	$(MAKE) check_liberty || status=1; \
 	$(MAKE) check_abutment || status=1; \
+	$(MAKE) flat_array || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_DIR)/6_final.v || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) check_register_names || status=1; \

@@ -169,11 +169,187 @@ Margins inside the block
 ------------------------
 
 The block's internal paths are closed inside it and do not appear in the Liberty models. Its margins are thin: setup
-+16.3 ps at SS and hold +4.0 ps at FF and +10.3 ps at TT (release 1.0: +2.2, +2.5 and +10.8 ps). Timing the four instances flat, with each instance's SPEF,
-can read an instance's internal hold a few ps worse than the block alone (different clock arrival at the pin,
-coupling to the SoC's wires over it). Flat timing of the four instances was not run here; the SoC should run it at FF
-and treat an internal hold miss of a few ps as a block fix (an ECO of the block's hold buffers), not as a port budget
-matter.
++16.3 ps at SS and hold +4.0 ps at FF and +10.3 ps at TT (release 1.0: +2.2, +2.5 and +10.8 ps). The flat run of four
+instances below reads the same internal figures as the block alone, because it has no SoC wires over the blocks and
+no coupling. The SoC's own flat run, with its wires and its tree, can read an instance's internal hold a few ps worse,
+and should treat an internal hold miss of a few ps as a block fix (an ECO of the block's hold buffers), not as a port
+budget matter.
+
+Flat timing of four instances
+-----------------------------
+
+The four instances (``u_array_0`` to ``u_array_3``, west to east) are timed flat in OpenSTA from the block's final
+netlist, each with its own copy of the corner's SPEF (``read_spef -path``). The east pins of each instance drive the
+west pins of the next with no wire between, as the abutted pins do. Each instance's ``clk`` pin is fed from a top port
+of its own, whose clock has the block's period and waveform and a source latency of its own, so the clocks are timed
+against each other. The two trees of a joint share no path, so the 5% derate applies to both in full and no common
+path is credited. The north ports of each instance, the west ports of the first and the east ports of the last keep
+the budgets and drive of the ports' SDC, referred to the mean register clock arrival of their own instance, as in the
+block's SDC. One corner is loaded in a session, SS for setup and FF for hold, in functional and in shift mode, with the
+SDC's derates (0.95 and 1.05, 0.90 and 1.10 on the SRAMs), propagated clocks and uncertainty (30 ps setup, 10 ps hold).
+
+Allowed skew between instances
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A skew between the ``clk`` pins of two abutted instances moves the joint's paths only, and one for one: a receiver
+clocked later loses hold, and one clocked earlier loses setup. The internal paths and the port budgets follow each
+instance's own clock and do not move. The allowed skew in each direction is the joint's margin through the models
+(``make check_abutment``), less the on-chip variation of both trees, rounded down to 5 ps. The models are joined there
+by one ideal clock, so that variation is missing from their margin. It is taken as 5% of each tree's insertion delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Receiver's clock
+     - Limited by
+     - Margin through the models
+     - Variation of both trees
+     - Allowed skew
+   * - later than the sender's
+     - hold at FF
+     - +76.7 ps
+     - 0.05 x 2 x 187.40 = 18.7 ps
+     - 55 ps
+   * - earlier than the sender's
+     - setup at SS
+     - +664.3 ps
+     - 0.05 x 2 x 307.39 = 30.7 ps
+     - 630 ps
+
+The other corner leaves more in each direction (hold at SS 168.1 - 30.7 = 137.4 ps, setup at FF 814.7 - 18.7 = 796.0
+ps), and shift mode, at 10 ns, leaves more setup and the same hold. The deduction errs on the safe side, because the
+abutment check already derates the sender's clock-to-output arc, tree included. Timed flat with the clocks even, the
+joints hold by +65.1 ps at FF and meet setup by +640.1 ps at SS, 11.6 and 24.2 ps under the models. The skew is
+measured between the pins as the SoC's own timing sees them, so the SoC's tree variation must fit inside it.
+
+Results
+~~~~~~~
+
+Release 1.1 (run 18) was timed in three runs a session: with the clocks even, with the source latency stepping up
+55 ps from each instance to the next (0, 55, 110, 165 ps, every receiver later) and stepping down 630 ps (1890, 1260,
+630, 0 ps, every receiver earlier). The block alone is the same script with one instance, and its figures equal
+sign-off's. The models column is the abutment check's, which joins the functional models only. Slack in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Check
+     - Paths
+     - Alone
+     - Models
+     - Even
+     - Later 55 ps
+     - Earlier 630 ps
+   * - functional
+     - setup, SS
+     - inside ``u_array_0``, ``u_array_1``, ``u_array_2``, ``u_array_3``, each
+     - +16.34
+     -
+     - +16.34
+     - +16.34
+     - +16.34
+   * - functional
+     - setup, SS
+     - ``u_array_0`` to ``u_array_1``, ``u_array_1`` to ``u_array_2``, ``u_array_2`` to ``u_array_3``, each
+     -
+     - +664.33
+     - +640.10
+     - +695.10
+     - +10.10
+   * - functional
+     - hold, FF
+     - inside ``u_array_0``, ``u_array_1``, ``u_array_2``, ``u_array_3``, each
+     - +4.03
+     -
+     - +4.03
+     - +4.03
+     - +4.03
+   * - functional
+     - hold, FF
+     - ``u_array_0`` to ``u_array_1``, ``u_array_1`` to ``u_array_2``, ``u_array_2`` to ``u_array_3``, each
+     -
+     - +76.68
+     - +65.10
+     - +10.10
+     - +695.10
+   * - shift
+     - setup, SS
+     - inside ``u_array_0``, ``u_array_1``, ``u_array_2``, ``u_array_3``, each
+     - +8999.14
+     -
+     - +8999.14
+     - +8999.14
+     - +8999.14
+   * - shift
+     - setup, SS
+     - ``u_array_0`` to ``u_array_1``, ``u_array_1`` to ``u_array_2``, ``u_array_2`` to ``u_array_3``, each
+     -
+     - not run
+     - +9622.90
+     - +9677.90
+     - +8992.90
+   * - shift
+     - hold, FF
+     - inside ``u_array_0``, ``u_array_1``, ``u_array_2``, ``u_array_3``, each
+     - +4.03
+     -
+     - +4.03
+     - +4.03
+     - +4.03
+   * - shift
+     - hold, FF
+     - ``u_array_0`` to ``u_array_1``, ``u_array_1`` to ``u_array_2``, ``u_array_2`` to ``u_array_3``, each
+     -
+     - not run
+     - +65.10
+     - +10.10
+     - +695.10
+
+Every instance and every joint read the same figure to 0.01 ps, so each row stands for four instances or three
+joints. Every joint has a path to each of its 65 stream inputs. The worst joint path in hold runs from
+``east_data[39]`` of one instance to ``tap_data[39]`` of the next, and in setup from ``east_data[29]`` to
+``tap_data[29]``. The worst internal paths are those of the block alone: ``u_rate_history.state[3]`` to
+``u_rate_history.served_value[10]`` in setup, and ``u_matcher.match_score[1][7]`` to the scan input of
+``u_matcher.match_score[6][6]`` in hold. No internal path reads worse in the array than alone, because each instance
+keeps its own parasitics, its ``clk`` pin is driven as in the block's SDC, and nothing couples to it from outside. The
+port paths also read their block-alone figures in every run. The worst are ``carrier_id[0]`` in setup (+23.34 ps at
+SS, functional) and ``west_data[52]`` of the first instance in hold (+4.00 ps at FF).
+
+The check passes only when every path of every run has a slack of zero or more, and when the worst slack of the whole
+array equals the worst over these groups, so no path falls outside them. It fails at FF with the receivers' clocks
+80 ps later (joint hold -14.90 ps at each joint), and it stops on a SPEF that leaves the block's nets without
+parasitics.
+
+Running the flat timing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The targets are in ``flow/flat.mk``. They take the final netlist from ``FLAT_FLOW_DIR`` and the SS and FF SPEFs and
+the abutment logs from ``FLAT_VIEWS_DIR`` (by default the build's flow and views folders), and write into
+``$(BUILD)/flat_array``. The run of release 1.1 took 13 minutes with two sessions at a time, each on two threads
+(5.5 to 6 minutes a session of four instances, with 3 GB of memory), and ``flat_array_bad`` took 3 minutes:
+
+.. code-block:: sh
+
+   make -f flow/flat.mk flat_array -j2 THREADS=2 BUILD=/var/cache/cowbell/flat \
+       FLOW_DIR=/var/cache/cowbell/r17/build/flow VIEWS_DIR=/var/cache/cowbell/r17/build/views
+   make -f flow/flat.mk flat_array_bad BUILD=/var/cache/cowbell/flat \
+       FLOW_DIR=/var/cache/cowbell/r17/build/flow VIEWS_DIR=/var/cache/cowbell/r17/build/views
+
+``flat_array.rpt`` holds the table of every group, ``<session>.log`` the session's lines and ``<session>_paths.rpt``
+the worst path of each group. ``FLAT_LATER`` and ``FLAT_EARLIER`` set the skew steps. For the derivative, set
+``BLOCK=cowbell_sch_u64`` and ``BUILD=build/u64`` once its final netlist and views exist. It has not been run on the
+derivative.
+
+Not covered
+~~~~~~~~~~~
+
+The run has no SoC clock tree. The source latencies are ideal and step by the same skew at every joint, and each
+``clk`` pin is driven by the SDC's driving cell. It has no SoC wires over the blocks and no coupling, which is where
+other ASAP7 flat runs have found internal hold 4 to 6 ps worse than alone, so the SoC's own flat run with its routing
+must still be read against the +4.03 ps. Setup was not timed at FF, nor hold at SS, nor anything at TT. The SRAMs
+have typical views only, so paths through them are estimates. Clock pulse width, slew and capacitance limits, drop
+and noise were not checked here.
 
 Hand-off
 --------

@@ -13,6 +13,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from scan_shift import ROOT, CheckFailed, Design, Netlist, load_cells, run, simulation_copy
 
 BENCH = ROOT / "tb/cowbell_sch_tb.sv"
+TOP = os.environ.get("BLOCK", "cowbell_sch")
+# the derivative's wrapper prefixes every instance path
+PREFIX = os.environ.get("INST_PREFIX", "")
 TCL = ROOT / "scripts/stage_power.tcl"
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 PERIOD_NS = 1.0172
@@ -32,7 +35,7 @@ CLOCK_ROWS = [
     "dummy loads",
     "flop clock pins",
 ]
-UNIT = re.compile(r"^(u_[a-z0-9_]+|g_lane\[\d+\])\.")
+UNIT = re.compile("^" + re.escape(PREFIX) + r"(u_[a-z0-9_]+|g_lane\[\d+\])\.")
 OTHER_ROWS = [
     ("repair buffers", re.compile(r"^(place|load_slew|wire|rebuffer|split|max_length|max_cap)\d+$")),
     ("port buffers", re.compile(r"^(input|output)\d+$")),
@@ -215,6 +218,8 @@ def build_model(args, work, sources):
                "--x-assign", "unique", "--x-initial", "unique",
                # instance names of the synthesised cells begin with an underscore
                "--trace-saif", "--trace-underscore", "-Mdir", str(objects)]
+    if TOP == "cowbell_sch_u64":
+        command.append("+define+COWBELL_U64")
     command += [str(path) for path in sources]
     stamp = work / "build.sha256"
     key = digest(sources, " ".join(command))
@@ -294,7 +299,7 @@ def activity(text):
 
 
 def openroad(args, script, log, what, **settings):
-    environment = {"FLOW_HOME": str(FLOW_HOME), "THREADS": str(THREADS), "TOP": "cowbell_sch"}
+    environment = {"FLOW_HOME": str(FLOW_HOME), "THREADS": str(THREADS), "TOP": TOP}
     environment.update({name: str(value) for name, value in settings.items()})
     saved = {name: os.environ.get(name) for name in environment}
     os.environ.update(environment)
@@ -362,8 +367,8 @@ def main():
                  POWER_NETLIST=netlist_path, POWER_DIR=work)
         routed = "routed wires 1" in log.read_text()
         netlist = Netlist(netlist_path)
-        if netlist.modules != ["cowbell_sch"]:
-            raise CheckFailed(f"expected the flat module cowbell_sch, found {', '.join(netlist.modules)}")
+        if netlist.modules != [TOP]:
+            raise CheckFailed(f"expected the flat module {TOP}, found {', '.join(netlist.modules)}")
         used = {}
         for cell, _, pins, _, _ in netlist.instances:
             used[cell] = used.get(cell, False) or any(pins.values())
