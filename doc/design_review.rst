@@ -4,7 +4,8 @@ Cowbell-SCH design review
 The plan was read against the requirements by readers who had no part in it, working concrete cases through it. A
 second reading added the cases R-1 to R-6, and a third, of the clock-gate cloning and the channel pocket that the
 clock-tree runs brought in, added R-7 to R-11. A fourth, of the clock gates that synthesis adds, the held outline and
-the tree by level of release 1.1, added R-12 to R-15. Each row gives the failing case as it stood in the plan, the fix now in the
+the tree by level of release 1.1, added R-12 to R-15. A fifth, of the plan's derivative at 64 users, added DR-13 to
+DR-16. Each row gives the failing case as it stood in the plan, the fix now in the
 specification, and the bench run or flow check that covers it. Bench runs are named as in the testbench
 (``test=NAME``).
 
@@ -76,6 +77,26 @@ specification, and the bench run or flow check that covers it. Bench runs are na
      - Ungated macro clocks count macro power twice.
      - Macro clocks gated by their access enable.
      - Cowbell-SCH power and IR drop, section Power figure; the macro clock gates are in the RTL
+   * - DR-13
+     - serious
+     - A flat array run with one ideal clock source gives every ``clk`` pin the same arrival, so it cannot show a joint hold miss. With the pins 80 ps apart and 5% OCV on both trees (about 19 ps at FF), the joint hold of +76.7 ps through the models becomes about -20 ps.
+     - The integration notes state the skew allowed between two abutted instances' ``clk`` pins in each direction, from the joints' margins through the models less both trees' OCV. The flat run gives each instance pin a clock of its own with its own source latency and applies that skew in both directions at every joint.
+     - ``make flat_array`` (integration notes, Flat timing of four instances); ``make flat_array_bad`` fails at FF with 80 ps
+   * - DR-14
+     - moderate
+     - The assumed SRAM power at 64 users was given as 9.1 mW, where four 256x128 at 1.5 mW and three others at 0.8 mW make 8.4 mW, the figure that sign-off's power and IR checks take from the locked table.
+     - 8.4 mW everywhere, and the current per rail from the same workload power as the ``ir`` check.
+     - Specification, Derivative at 64 users; integration notes of the derivative; sign-off ``power`` and ``ir``
+   * - DR-15
+     - moderate
+     - The plan stated about 50,000 cells at 64 users, where the trial synthesis counted 70,320.
+     - The size plan at 64 users rests on the release 1.1 flow's synthesis, unit by unit, against the ceiling of 100,000.
+     - Specification, Derivative at 64 users, section Size; sign-off ``placement``
+   * - DR-16
+     - moderate
+     - The bench instantiated ``cowbell_sch`` without a parameter and read one case folder, so a 64-user bench could not be built without changing locked files, and its gate-level runs could not link a netlist whose top is ``cowbell_sch_u64``.
+     - The define ``COWBELL_U64`` selects ``cowbell_sch_u64`` and the cases in ``tests/cases/u64``, which the model writes. The 48-user cases stay as locked.
+     - ``make bench BLOCK=cowbell_sch_u64``; the derivative's sign-off ``bench``, ``gatesim``, ``coverage`` and ``mutants``
    * - R-1
      - serious
      - With a reciprocal of 65536/average, a user served full SE gets a score of 0 and becomes ineligible for about 13 slots.

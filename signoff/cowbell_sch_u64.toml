@@ -64,3 +64,60 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop after the floorplan and stitches eight chains after global placement"
+
+# hand-off views committed at release (make handoff), equal to the views just built
+[[rebuilt]]
+committed = "handoff/cowbell_sch_u64.lef"
+built = "build/u64/views/cowbell_sch_u64.lef"
+
+[[rebuilt]]
+committed = "handoff/cowbell_sch_u64_pins.csv"
+built = "build/u64/views/cowbell_sch_u64_pins.csv"
+
+[[rebuilt]]
+committed = "handoff/cowbell_sch_u64_ss_early.lib"
+built = "build/u64/views/cowbell_sch_u64_ss_early.lib"
+
+[[rebuilt]]
+committed = "handoff/cowbell_sch_u64_ss_late.lib"
+built = "build/u64/views/cowbell_sch_u64_ss_late.lib"
+
+[[rebuilt]]
+committed = "handoff/cowbell_sch_u64_ss_shift_early.lib"
+built = "build/u64/views/cowbell_sch_u64_ss_shift_early.lib"
+
+[[rebuilt]]
+committed = "handoff/cowbell_sch_u64_ss_shift_late.lib"
+built = "build/u64/views/cowbell_sch_u64_ss_shift_late.lib"
+
+[[rebuilt]]
+committed = "handoff/cowbell_sch_u64_tt_early.lib"
+built = "build/u64/views/cowbell_sch_u64_tt_early.lib"
+
+[[rebuilt]]
+committed = "handoff/cowbell_sch_u64_tt_late.lib"
+built = "build/u64/views/cowbell_sch_u64_tt_late.lib"
+
+[[rebuilt]]
+committed = "handoff/cowbell_sch_u64_tt_shift_early.lib"
+built = "build/u64/views/cowbell_sch_u64_tt_shift_early.lib"
+
+[[rebuilt]]
+committed = "handoff/cowbell_sch_u64_tt_shift_late.lib"
+built = "build/u64/views/cowbell_sch_u64_tt_shift_late.lib"
+
+[[rebuilt]]
+committed = "handoff/cowbell_sch_u64_ff_early.lib"
+built = "build/u64/views/cowbell_sch_u64_ff_early.lib"
+
+[[rebuilt]]
+committed = "handoff/cowbell_sch_u64_ff_late.lib"
+built = "build/u64/views/cowbell_sch_u64_ff_late.lib"
+
+[[rebuilt]]
+committed = "handoff/cowbell_sch_u64_ff_shift_early.lib"
+built = "build/u64/views/cowbell_sch_u64_ff_shift_early.lib"
+
+[[rebuilt]]
+committed = "handoff/cowbell_sch_u64_ff_shift_late.lib"
+built = "build/u64/views/cowbell_sch_u64_ff_shift_late.lib"
