@@ -19,6 +19,108 @@ foreach inst [$block getInsts] {
     dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 global_route -start_incremental
+
+# clock skew at the registers
+# the tree is balanced on estimated wires. where the extracted skew exceeds
+# the target, the largest subtree whose registers all clock earlier than the
+# latest less the target gets a delay buffer at its root (run 20: 61 beam
+# projection flops in the south-west channel clocked 14 ps before the rest).
+set skew_target 70.0
+set pad_buffer BUFx2_ASAP7_75t_L
+set sram_masters {fakeram_256x128 fakeram7_128x64 fakeregfile_64x64}
+
+proc register_arrivals {} {
+    set arrivals [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6
+                || [get_property [get_cells -of_objects $pin] ref_name] in $::sram_masters} {
+            continue
+        }
+        dict set arrivals [sta::sta_to_db_pin $pin] $arrival
+    }
+    return $arrivals
+}
+
+proc clock_driver {iterm} {
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            return $other
+        }
+    }
+    return ""
+}
+
+proc latest_below {net arrivals} {
+    set latest -1e9
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[dict exists $arrivals $iterm]} {
+                set latest [expr {max($latest, [dict get $arrivals $iterm])}]
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {![$master isBlock] && (![$master isSequential] || [string match ICG* [$master getName]])} {
+                set output [[$iterm getInst] getFirstOutput]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return $latest
+}
+
+set padded 0
+for {set round 0} {$round < 4} {incr round} {
+    set arrivals [register_arrivals]
+    set earliest_pin ""
+    set earliest 1e9
+    set latest -1e9
+    dict for {iterm arrival} $arrivals {
+        if {$arrival < $earliest} {
+            set earliest $arrival
+            set earliest_pin $iterm
+        }
+        set latest [expr {max($latest, $arrival)}]
+    }
+    puts [format "eco: register clock skew %.1f ps (%.1f to %.1f ps)" [expr {$latest - $earliest}] $earliest $latest]
+    if {$latest - $earliest <= $skew_target} {
+        break
+    }
+    set floor [expr {$latest - $skew_target}]
+    set root ""
+    set iterm $earliest_pin
+    while {[set driver [clock_driver $iterm]] ne ""} {
+        if {[latest_below [$driver getNet] $arrivals] >= $floor} {
+            break
+        }
+        set root $driver
+        set inst [$driver getInst]
+        set iterm [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    }
+    if {$root eq ""} {
+        break
+    }
+    set driven [$root getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $pad_buffer] clock_pad_$padded]
+    set pad_net [odb::dbNet_create $block clock_pad_net_$padded]
+    $pad_net setSigType CLOCK
+    $root disconnect
+    $root connect $pad_net
+    [$buffer findITerm A] connect $pad_net
+    [$buffer findITerm Y] connect $driven
+    $buffer setLocation {*}[[$root getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    puts "eco: clock pad [$buffer getName] after [[$root getInst] getName]"
+    incr padded
+}
+
 # repair_design judges slew at one corner of the two loaded. in run 13 it left
 # a BUFx10 net of 73 loads at 309 ps at SS and 327 ps at FF (limit 320 at
 # both), which only a session with FF alone showed. a margin of 10% on the
