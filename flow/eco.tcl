@@ -121,6 +121,37 @@ for {set round 0} {$round < 4} {incr round} {
     incr padded
 }
 
+# clock edges at far registers
+# a register hung on an upper level of the tree, far from its driver, gets
+# a slow edge (run 20: 109 ps at SS on one flop, where sign-off allows 60 ps
+# at TT). TT edges are about 0.9 of SS ones, so every register clock pin over
+# 64 ps at SS gets a leaf buffer beside it.
+set clock_slew_limit 64.0
+set leaf_buffer BUFx6f_ASAP7_75t_L
+set far_registers {}
+foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max_rise]
+    if {[string is double -strict $slew] && $slew > $clock_slew_limit
+            && [get_property [get_cells -of_objects $pin] ref_name] ni $sram_masters} {
+        lappend far_registers [sta::sta_to_db_pin $pin]
+    }
+}
+set leaf_count 0
+foreach iterm $far_registers {
+    set net [$iterm getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_buffer] clock_leaf_$leaf_count]
+    set leaf_net [odb::dbNet_create $block clock_leaf_net_$leaf_count]
+    $leaf_net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $leaf_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf_net
+    $buffer setLocation {*}[[$iterm getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    puts "eco: clock leaf [$buffer getName] for [[$iterm getInst] getName]"
+    incr leaf_count
+}
+
 # repair_design judges slew at one corner of the two loaded. in run 13 it left
 # a BUFx10 net of 73 loads at 309 ps at SS and 327 ps at FF (limit 320 at
 # both), which only a session with FF alone showed. a margin of 10% on the

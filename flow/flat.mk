@@ -16,8 +16,15 @@ FLAT_SPEFS := $(FLAT_VIEWS_DIR)/$(TOP)_ss.spef $(FLAT_VIEWS_DIR)/$(TOP)_ff.spef
 # allowed skew between abutted instances' clk pins, receiver later and
 # receiver earlier (Cowbell-SCH integration, section Flat timing of four
 # instances). each run steps the instances' source latency by it.
+ifeq ($(BLOCK),cowbell_sch_u64)
+FLAT_LATER ?= 80
+FLAT_EARLIER ?= 575
+FLAT_BAD_LATER ?= 130
+else
 FLAT_LATER ?= 55
 FLAT_EARLIER ?= 630
+FLAT_BAD_LATER ?= 80
+endif
 FLAT_RUNS := even 0 later $(FLAT_LATER) earlier -$(FLAT_EARLIER)
 
 FLAT_STA := sta -no_init -no_splash -threads $(THREADS) -exit
@@ -44,7 +51,8 @@ $(addprefix flat_session_,$(FLAT_SESSIONS)): flat_session_%: $(FLAT_NETLIST) $(F
 	if [ $$code -gt 1 ] || [ ! -f $(FLAT_DIR)/$*.txt ]; then \
 		echo "flat_array: FAIL, $* was not timed, see $(FLAT_DIR)/$*.log"; exit 1; fi
 
-# the check must fail at FF with the receiver's clock 80 ps late, and stop on
+# the check must fail at FF with the receiver's clock late by more than the
+# allowed skew (80 ps, the skew of the review case, for cowbell_sch), and stop on
 # a SPEF that holds only the first 100 of the block's nets
 FLAT_BAD_DIR = $(FLAT_DIR)/bad
 FLAT_BAD_ENV = $(FLAT_ENV) FLAT_DIR=$(FLAT_BAD_DIR)
@@ -52,7 +60,7 @@ FLAT_BAD_ENV = $(FLAT_ENV) FLAT_DIR=$(FLAT_BAD_DIR)
 flat_array_bad: $(FLAT_NETLIST) $(FLAT_SPEFS)
 	@mkdir -p $(FLAT_BAD_DIR)/spef
 	@status=0; \
-	FLAT_CORNER=ff FLAT_MODE=func FLAT_RUNS="skew 80" FLAT_NAME=skew_ff_func $(FLAT_BAD_ENV) \
+	FLAT_CORNER=ff FLAT_MODE=func FLAT_RUNS="skew $(FLAT_BAD_LATER)" FLAT_NAME=skew_ff_func $(FLAT_BAD_ENV) \
 		$(FLAT_STA) scripts/flat_array.tcl > $(FLAT_BAD_DIR)/skew_ff_func.log 2>&1; code=$$?; \
 	grep -E "^FAIL|flat array skew" $(FLAT_BAD_DIR)/skew_ff_func.log; \
 	if [ $$code -eq 1 ]; then echo "flat_array_bad: skew, the check failed, as it must"; \
