@@ -156,7 +156,11 @@ foreach iterm $far_registers {
 # a BUFx10 net of 73 loads at 309 ps at SS and 327 ps at FF (limit 320 at
 # both), which only a session with FF alone showed. a margin of 10% on the
 # limit covers the 6% by which FF exceeded SS on that net.
-repair_design -slew_margin 10
+# on the derivative, nets between the two legs' channels run round the notch
+# and the reroute below lengthened two of them by 12% (run 20: 287 ps before,
+# 322 and 328 ps after, limit 320), so its margin is 20%.
+set slew_margin [expr {$block_name eq "cowbell_sch_u64" ? 20 : 10}]
+repair_design -slew_margin $slew_margin
 # the routed derivative misses setup by a few ps where one register fans out to
 # the write data of four profile macros (run 20). setup is repaired before hold,
 # so that hold buffers are not put on paths that setup repair then reshapes.
