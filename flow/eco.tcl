@@ -156,6 +156,41 @@ foreach iterm $far_registers {
 # a BUFx10 net of 73 loads at 309 ps at SS and 327 ps at FF (limit 320 at
 # both), which only a session with FF alone showed. a margin of 10% on the
 # limit covers the 6% by which FF exceeded SS on that net.
+# drivers of nets round the notch
+# a net with pins in both legs below the notch top detours round the notch.
+# repair_design then buffers it at its driver, which leaves the whole detour
+# on the new buffer (run 22: 360 ps at SS on a BUFx2 driving 36 fF), so the
+# buffer that drives such a net is made a BUFx6f first.
+set die [$block getDieArea]
+set notch_west [expr {[$die xMin] + [$die dx] / 4}]
+set notch_east [expr {[$die xMin] + 3 * [$die dx] / 4}]
+set notch_top [expr {[$die yMin] + [$die dy] / 3}]
+set strong_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set west 0
+    set east 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        if {$y < $notch_top && $x < $notch_west} {
+            set west 1
+        }
+        if {$y < $notch_top && $x > $notch_east} {
+            set east 1
+        }
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$west && $east && $driver ne "" && [string match BUFx2* [[$driver getMaster] getName]]} {
+        puts "eco: [$driver getName] drives [$net getName] round the notch, made [$strong_buffer getName]"
+        $driver swapMaster $strong_buffer
+    }
+}
+
 # on the derivative, nets between the two legs' channels run round the notch
 # and the reroute below lengthened two of them by 12% (run 20: 287 ps before,
 # 322 and 328 ps after, limit 320), so its margin is 20%.
