@@ -82,3 +82,32 @@ Every database from synthesis to the final one equals run 18's by SHA-256; the f
 line. Pulling the later commits (path classes by prefix, then the ECO changes) reran placement to global routing,
 whose databases again equal run 18's, skipped routing, whose inputs were unchanged, and reran the ECO stage, which
 found the skew at 59.0 ps, no register clock pin over 64 ps and no setup miss, and so did as in run 18.
+
+Run 22, the derivative from a fresh clone
+-----------------------------------------
+
+Run 22 was ``make signoff BLOCK=cowbell_sch_u64 THREADS=8`` in a fresh clone of ``5b14e38``, with ``8895dad``,
+``fd30d18`` and ``0855f2a`` (the ECO stage and the flat run's skew only) pulled before its ECO stage. Its databases
+equal run 20's from synthesis to global routing. Its detailed routing was killed for memory while a ``cowbell_sch`` ECO
+stage and run 20's sign-off shared the machine, and the same make was started again from the route stage. The ECO
+stage padded the beam projection subtree and buffered ``buffer_valid``'s clock, as planned, and sign-off passed the
+clocks this time (skew 66.2 ps, clock edges within 44.1 ps):
+
+.. code-block:: text
+
+   PASS insertion delay, SS                   347.00 ps   limit  350.00 ps
+   PASS skew at registers, SS                  71.36 ps   limit   80.00 ps
+   FAIL  electrical   9 of 13 items passed
+           fail slew/func/SS: 1 pins over; worst place7429/A 0.3596 ns (at most 0.32)
+   SIGNOFF FAIL cowbell_sch_u64 (not signed off): 27 passed; failed: electrical, rebuilt, record
+
+The 20% margin made repair_design act on the net round the notch, but it put the new buffer next to the driver, so the
+detour stayed on a BUFx2. Commit ``9ca7ef8`` makes the driver of every such net a BUFx6f before repair_design (on run
+22's routed database, 11 drivers, and the pin's edge falls from 302 to 202 ps at SS on route parasitics; none in
+``cowbell_sch``). Its run was started and stopped by the end of the session, so it is not yet shown at sign-off. The
+own scripts after the Liberty check, the views' record and ``make release`` were not run on run 22.
+
+Setup is +2.1 ps at SS and hold +0.67 ps at FF in run 22, so the derivative's margins are thinner than
+``cowbell_sch``'s. Run 21 gave ``cowbell_sch`` SIGNOFF PASS (30 passed) with the flow of ``0855f2a``.
+
+.. image:: images/final_u64.png

@@ -26,6 +26,9 @@ Run Stage reached          NUM_USERS WNS (ns) TNS (ns)   Hold (ns)    Overflow D
 17  final (1.0 rebuilt)    48        +0.002   0          +0.002       0        0     n/r       n/r      9900ef4 (*****)
 18  release 1.1 build      48        +0.016   0          +0.004       0        0     55,570    8,206.3  7800e67
 19  clean build, 1.1       48        +0.016   0          +0.004       0        0     55,570    8,206.3  4c78d2c (******)
+20  sign-off, derivative   64        +0.010   0          +0.001       0        0     66,241    9,695.5  578bb66
+21  clean build, 1.1 flow  48        +0.016   0          +0.004       0        0     55,570    8,206.3  0855f2a
+22  derivative, fresh      64        +0.002   0          +0.001       0        0     66,494    9,726.9  0855f2a
 === ====================== ========= ======== ========== ============ ======== ===== ========= ======== ================
 
 (*) The RTL of that commit, with the flow scripts as they stood before they were first committed in ea1e4ed.
@@ -50,4 +53,4 @@ Records: `Run 1, trial synthesis <01_trial_synthesis.rst>`_, `Run 2, first place
 <05_clock_tree_rework.rst>`_, `Run 9, first routed block and first full sign-off <06_first_signoff.rst>`_, `Run 10, first full pass
 <07_full_pass.rst>`_, `Run 11, closure of the grid, the tree and the register names <08_closure.rst>`_, `Run 12, clean
 build from a fresh clone <09_clean_build.rst>`_, `Runs 13 to 16, from the ECO stage to the release build
-<10_release.rst>`_, `Runs 17 to 19, release 1.1: power recovery <11_release_1_1.rst>`_.
+<10_release.rst>`_, `Runs 17 to 19, release 1.1: power recovery <11_release_1_1.rst>`_, `Runs 20 to 22, release 1.2: the derivative at 64 users <12_derivative_u64.rst>`_.
