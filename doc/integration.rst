@@ -331,15 +331,13 @@ the abutment logs from ``FLAT_VIEWS_DIR`` (by default the build's flow and views
 
 .. code-block:: sh
 
-   make -f flow/flat.mk flat_array -j2 THREADS=2 BUILD=/var/cache/cowbell/flat \
-       FLOW_DIR=/var/cache/cowbell/r17/build/flow VIEWS_DIR=/var/cache/cowbell/r17/build/views
-   make -f flow/flat.mk flat_array_bad BUILD=/var/cache/cowbell/flat \
-       FLOW_DIR=/var/cache/cowbell/r17/build/flow VIEWS_DIR=/var/cache/cowbell/r17/build/views
+   make flat_array -j2 THREADS=2
+   make flat_array_bad
 
 ``flat_array.rpt`` holds the table of every group, ``<session>.log`` the session's lines and ``<session>_paths.rpt``
 the worst path of each group. ``FLAT_LATER`` and ``FLAT_EARLIER`` set the skew steps. For the derivative, set
-``BLOCK=cowbell_sch_u64`` and ``BUILD=build/u64`` once its final netlist and views exist. It has not been run on the
-derivative.
+``BLOCK=cowbell_sch_u64``. Run 20's database of the derivative, built before the ECO fixes of release 1.2, passed every run
+with 80 ps and 575 ps. The final database of the derivative has not been run.
 
 Not covered
 ~~~~~~~~~~~
