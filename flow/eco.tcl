@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/report.tcl
 source flow/summary.tcl
+source flow/reroute.tcl
 set ::clock_tree_built 1
 read_stage 6_route
 foreach scene {ss ff} {
@@ -14,10 +15,7 @@ report_tree_stage 6_2_eco_before
 # buffers are added where they fit and only the nets whose pins changed are
 # routed again.
 set block [ord::get_db_block]
-set places [dict create]
-foreach inst [$block getInsts] {
-    dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-}
+set places [instance_places $block]
 global_route -start_incremental
 
 # clock skew at the registers
@@ -204,94 +202,7 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 detailed_placement
 
-# the nets of every new or moved cell, and of the cells within 1 um of it,
-# whose pin access the new cells can take away (DRT-1231 otherwise stops the
-# router on an untouched flop's pin)
-proc touch_net {net} {
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $::touched $net]} {
-        dict set ::touched $net 1
-    }
-}
-set touched [dict create]
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $places $name]
-            || [dict get $places $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
-        lappend changed $inst
-    }
-}
-set reach 1000
-set bin_size 5000
-set bins [dict create]
-foreach inst [$block getInsts] {
-    lassign [$inst getLocation] x y
-    dict lappend bins [list [expr {$x / $bin_size}] [expr {$y / $bin_size}]] $inst
-}
-proc touch_around {inst} {
-    set box [$inst getBBox]
-    set reach $::reach
-    set size $::bin_size
-    for {set bx [expr {([$box xMin] - $reach) / $size - 1}]} {$bx <= ([$box xMax] + $reach) / $size} {incr bx} {
-        for {set by [expr {([$box yMin] - $reach) / $size - 1}]} {$by <= ([$box yMax] + $reach) / $size} {incr by} {
-            if {![dict exists $::bins [list $bx $by]]} {
-                continue
-            }
-            foreach neighbour [dict get $::bins [list $bx $by]] {
-                if {[[$neighbour getMaster] isBlock]} {
-                    continue
-                }
-                set other [$neighbour getBBox]
-                if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach \
-                        || [$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} {
-                    continue
-                }
-                foreach iterm [$neighbour getITerms] {
-                    touch_net [$iterm getNet]
-                }
-            }
-        }
-    }
-}
-foreach inst $changed {
-    touch_around $inst
-}
-
-# a net routed again must reach every one of its pins, and an untouched
-# neighbour's wires can cover the access of a pin far from any change
-# (DRT-1231 stopped run 12 on a flop's SE pin). the nets around every pin of
-# the nets so far are therefore routed again too.
-set around [dict create]
-foreach net [dict keys $touched] {
-    foreach iterm [$net getITerms] {
-        dict set around [$iterm getInst] 1
-    }
-}
-foreach inst [dict keys $around] {
-    touch_around $inst
-}
-
-# the signal nets at the router's last markers are routed again too
-set handle [open $flow_dir/6_route_drc.rpt]
-set markers 0
-while {[gets $handle line] >= 0} {
-    if {[string match "*violation type*" $line]} {
-        incr markers
-    }
-    foreach source [regexp -all -inline {net:\S+} $line] {
-        set net [$block findNet [string range $source 4 end]]
-        touch_net $net
-    }
-}
-close $handle
-puts "eco: $markers router markers"
-
-foreach net [dict keys $touched] {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "eco: [dict size $touched] nets routed again"
+destroy_changed_wires $block $places $flow_dir/6_route_drc.rpt
 global_route -end_incremental
 
 detailed_route -output_drc $flow_dir/6_2_eco_drc.rpt -verbose 1

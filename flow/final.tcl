@@ -2,7 +2,7 @@ source flow/setup.tcl
 source flow/report.tcl
 source flow/summary.tcl
 set ::clock_tree_built 1
-read_stage 6_2_eco
+read_stage 6_3_hold
 
 # filler
 # decap cells are left out, because added after routing they can break
@@ -36,7 +36,7 @@ foreach scene {ss ff} {
 # reports
 report_tree_stage 6_final
 set drc_count 0
-set handle [open $flow_dir/6_2_eco_drc.rpt]
+set handle [open $flow_dir/6_3_hold_drc.rpt]
 while {[gets $handle line] >= 0} {
     if {[string match "violation type*" $line]} {
         incr drc_count

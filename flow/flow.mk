@@ -15,7 +15,7 @@ export TMPDIR := /tmp
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 COMMON_TCL := flow/setup.tcl flow/settings.tcl constraints/cowbell_sch_func.sdc constraints/cowbell_sch_ports.sdc
 
-.PHONY: synth floorplan pdn place cts size grt route eco final check_floorplan check_register_names clock_report path_classes hold_classes stage_power flow_clean flow_always unit_cells
+.PHONY: synth floorplan pdn place cts size grt route eco hold final check_floorplan check_register_names clock_report path_classes hold_classes stage_power flow_clean flow_always unit_cells
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -27,6 +27,7 @@ size: $(FLOW_DIR)/5_1_size.odb
 grt: $(FLOW_DIR)/6_1_grt.odb
 route: $(FLOW_DIR)/6_route.odb
 eco: $(FLOW_DIR)/6_2_eco.odb
+hold: $(FLOW_DIR)/6_3_hold.odb
 final: $(FLOW_DIR)/6_final.gds
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -98,13 +99,22 @@ $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/6_route.sum
 
 # hold repair on the routed block, with its own extracted parasitics
 $(FLOW_DIR)/6_2_eco.sum: $(FLOW_DIR)/6_route.odb flow_always
-	$(call input_sum,$< $(COMMON_TCL) flow/extract.tcl flow/eco.tcl flow/report.tcl flow/summary.tcl)
+	$(call input_sum,$< $(COMMON_TCL) flow/extract.tcl flow/eco.tcl flow/reroute.tcl flow/report.tcl flow/summary.tcl)
 
 $(FLOW_DIR)/6_2_eco.odb: $(FLOW_DIR)/6_2_eco.sum
 	EXTRACT_STAGE=6_route $(OPENROAD) -log $(FLOW_DIR)/6_route_extract.log flow/extract.tcl
 	$(OPENROAD) -log $(FLOW_DIR)/6_2_eco.log flow/eco.tcl
 
-$(FLOW_DIR)/6_final.sum: $(FLOW_DIR)/6_2_eco.odb flow_always
+# a hold round on the rerouted block, which passes it on unchanged when no
+# endpoint misses hold
+$(FLOW_DIR)/6_3_hold.sum: $(FLOW_DIR)/6_2_eco.odb flow_always
+	$(call input_sum,$< $(COMMON_TCL) flow/extract.tcl flow/eco_hold.tcl flow/reroute.tcl flow/report.tcl flow/summary.tcl)
+
+$(FLOW_DIR)/6_3_hold.odb: $(FLOW_DIR)/6_3_hold.sum
+	EXTRACT_STAGE=6_2_eco $(OPENROAD) -log $(FLOW_DIR)/6_2_eco_extract.log flow/extract.tcl
+	$(OPENROAD) -log $(FLOW_DIR)/6_3_hold.log flow/eco_hold.tcl
+
+$(FLOW_DIR)/6_final.sum: $(FLOW_DIR)/6_3_hold.odb flow_always
 	$(call input_sum,$< $(COMMON_TCL) flow/final.tcl flow/report.tcl flow/summary.tcl)
 
 $(FLOW_DIR)/6_final.def: $(FLOW_DIR)/6_final.sum

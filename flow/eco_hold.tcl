@@ -1,0 +1,75 @@
+source flow/setup.tcl
+source flow/report.tcl
+source flow/summary.tcl
+source flow/reroute.tcl
+set ::clock_tree_built 1
+read_stage 6_2_eco
+foreach scene {ss ff} {
+    read_spef -corner $scene $flow_dir/6_2_eco.spef
+}
+
+# hold round on the block as the ECO stage left it
+# the ECO stage repairs hold with a 5 ps margin and then routes again every net
+# within reach of a changed cell (about 60,000 on the derivative), which moved
+# hold by up to 5.5 ps: run 23 read -0.36 ps at FF on the scan input of
+# u_sch.g_lane[1].u_score_lane.live_3, which had at least +5.17 ps before the
+# reroute. this round reads the rerouted block's own extraction and, only
+# where an endpoint misses hold at SS or FF, repairs hold with the same margin
+# and routes again the few nets round the new buffers. a block without a miss
+# is passed on unchanged, byte for byte.
+set hold_margin 5
+proc worst_hold {corner} {
+    set paths [find_timing_paths -path_delay min -corner $corner -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+        error "eco_hold: no hold path at $corner"
+    }
+    return [sta::time_sta_ui [[lindex $paths 0] slack]]
+}
+proc hold_misses {corner} {
+    return [llength [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 0]]
+}
+set missed 0
+foreach corner {ss ff} {
+    set worst [worst_hold $corner]
+    set misses [hold_misses $corner]
+    puts [format "eco_hold: worst hold at %s %.2f ps, %d endpoints below 0" $corner $worst $misses]
+    incr missed $misses
+}
+
+if {$missed == 0} {
+    puts "eco_hold: no hold miss, 6_2_eco passed on unchanged"
+    file copy -force $flow_dir/6_2_eco.odb $flow_dir/6_3_hold.odb
+    file copy -force $flow_dir/6_2_eco_drc.rpt $flow_dir/6_3_hold_drc.rpt
+    exit 0
+}
+
+set block [ord::get_db_block]
+set places [instance_places $block]
+global_route -start_incremental
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
+
+# only the new buffers move: every other placed cell is locked while they are
+# legalised
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# the nets of the new buffers and of the cells within 1 um of them, the clock
+# nets excepted, are routed again. the ECO stage's wider reach (every net round
+# the pins of those nets) took 29,673 nets for 11 buffers in a trial on run
+# 23's database, clock leaves among them, and would move hold again.
+destroy_changed_wires $block $places $flow_dir/6_2_eco_drc.rpt 0 1
+global_route -end_incremental
+detailed_route -output_drc $flow_dir/6_3_hold_drc.rpt -verbose 1
+global_connect
+write_db $flow_dir/6_3_hold.odb
