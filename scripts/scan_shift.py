@@ -512,6 +512,7 @@ def simulate(args, work, sources, plusargs):
         objects = work / "obj"
         binary = objects / "Vscan_shift_tb"
         command = ["verilator", "--binary", "--timing", "-j", "2", "--top-module", "scan_shift_tb",
+                   f"+define+SCAN_TOP={args.top}",
                    "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                    "--x-assign", "unique", "--x-initial", "unique", "-Mdir", str(objects),
                    # the model runs for well under a second, so the C++ is built without optimisation
@@ -521,7 +522,7 @@ def simulate(args, work, sources, plusargs):
         command = [str(binary), f"+verilator+seed+{args.seed}", "+verilator+rand+reset+2"]
     else:
         binary = work / "scan_shift.vvp"
-        command = ["iverilog", "-g2012", "-s", "scan_shift_tb", "-o", str(binary)]
+        command = ["iverilog", "-g2012", f"-DSCAN_TOP={args.top}", "-s", "scan_shift_tb", "-o", str(binary)]
         run(command + [str(path) for path in sources], work / "build.log", args.timeout, "iverilog build")
         command = ["vvp", "-n", str(binary)]
     log = work / "sim.log"

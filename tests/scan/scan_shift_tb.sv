@@ -15,8 +15,13 @@ module scan_shift_tb;
     wire grant_valid;
     wire [31:0] grant_data;
 
-    // every functional input is held at 0 and the reset is held off
-    cowbell_sch dut (
+    // every functional input is held at 0 and the reset is held off. the
+    // block under test is the netlist's top, cowbell_sch unless SCAN_TOP names
+    // another (scripts/scan_shift.py sets it from --top)
+`ifndef SCAN_TOP
+`define SCAN_TOP cowbell_sch
+`endif
+    `SCAN_TOP dut (
         .clk(clk),
         .rst_n(1'b1),
         .west_valid(1'b0),
