@@ -39,8 +39,11 @@ foreach corner {ss ff} {
 
 if {$missed == 0} {
     puts "eco_hold: no hold miss, 6_2_eco passed on unchanged"
-    file copy -force $flow_dir/6_2_eco.odb $flow_dir/6_3_hold.odb
-    file copy -force $flow_dir/6_2_eco_drc.rpt $flow_dir/6_3_hold_drc.rpt
+    # a copy keeps its source's date, which would leave the stage out of date
+    foreach suffix {.odb _drc.rpt} {
+        file copy -force $flow_dir/6_2_eco$suffix $flow_dir/6_3_hold$suffix
+        file mtime $flow_dir/6_3_hold$suffix [clock seconds]
+    }
     exit 0
 }
 
