@@ -60,6 +60,12 @@ def classify(name, master, cell, leaves):
         return "clock", "macro clock buffers"
     if name.startswith("delaybuf_"):
         return "clock", "delay-trim buffers"
+    # the ECO stage's delay pad of an early subtree and its buffers beside far
+    # registers (flow/eco.tcl)
+    if re.match(r"clock_pad_\d+$", name):
+        return "clock", "delay-trim buffers"
+    if re.match(r"clock_leaf_\d+$", name):
+        return "clock", "leaf buffers"
     if name.startswith("clkbuf_"):
         return "clock", "leaf buffers" if name in leaves else "root and trunk buffers"
     if re.match(r"clkload\d+$", name):
