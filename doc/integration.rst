@@ -349,6 +349,118 @@ must still be read against the +4.03 ps. Setup was not timed at FF, nor hold at 
 have typical views only, so paths through them are estimates. Clock pulse width, slew and capacitance limits, drop
 and noise were not checked here.
 
+Derivative ``cowbell_sch_u64``
+------------------------------
+
+``cowbell_sch_u64`` is the same RTL at 64 users, with four score lanes and seven SRAM macros, hardened as a block of its
+own (Cowbell-SCH specification, section Derivative at 64 users). Its ports, clock, modes, reset, scan chains' count,
+stream budgets, interface timing and protocol are those of ``cowbell_sch``, and everything in the sections above holds
+for it except the figures below, which come from run 25, the derivative's release 1.2 build (a fresh clone of commit
+``@COMMIT@``). The derivative abuts only instances of its own kind: its outline, pin offsets and strap pitch differ
+from ``cowbell_sch``'s, so an SoC uses four instances of one kind, never both in one array.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - bounding box
+     - 210.384 x 140.94 um (29,651.5 um²)
+   * - notch
+     - 105.192 x 46.98 um, centred on the south edge (x = 52.596 to 157.788 um from the south-west corner); larger
+       than ``cowbell_sch``'s 100.332 x 44.82 um in both directions, so it clears the same precoder buffer
+   * - area without the notch
+     - 24,709.6 um²
+   * - layers used
+     - M1 to M7 for signals, M8 and M9 for supply
+   * - notch contents
+     - nothing on any layer: no cell, wire, via or supply strap
+   * - supply pins
+     - M9 straps 0.6 um wide, in VDD and VSS pairs 1.2 um apart, at a 5.844 um pitch (``cowbell_sch``: 5.574 um)
+
+The pin table is ``cowbell_sch_u64_pins.csv`` of the hand-off. It has the same pins as ``cowbell_sch``'s, with the same
+names, directions, edges and layers, at other offsets: the 65 stream pins of each side lie from 86.796 to 104.076 um
+above the south-west corner, at the same layers and offsets on west and east, and the 56 north pins from 94.416 to
+115.548 um along the north edge, ``clk`` at 105.168 um on M7. The floorplan check of run 25 verified the stream pins'
+match, the notch and the pin edges.
+
+Clock
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion delay
+     - Skew at registers
+   * - SS
+     - @INS_SS@ ps
+     - @SKEW_SS@ ps
+   * - FF
+     - @INS_FF@ ps
+     - @SKEW_FF@ ps
+
+The insertion delay is @INS_SS_DIFF@ ps longer at SS than ``cowbell_sch``'s, because the derivative is larger and its
+latest registers sit behind the configuration's per-word clock gates, one gate level deeper than the rest. It stands
+@INS_SS_ROOM@ ps under the limit of 350 ps.
+
+Stream budgets, Liberty models and abutment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets are those of section Stream budgets. The Liberty models are named ``cowbell_sch_u64_<corner>_late.lib``,
+``cowbell_sch_u64_<corner>_early.lib`` and their ``_shift`` twins, read as in section Liberty models. Compared with the
+routed block (``make check_liberty BLOCK=cowbell_sch_u64``), every arc agrees within @LIB@ ps at SS, TT and FF in
+both modes, against a limit of 5 ps. Two instances joined through the final functional models meet setup and hold
+over the 65 stream paths (``make check_abutment BLOCK=cowbell_sch_u64``): setup +@AB_SU_SS@ and +@AB_SU_FF@ ps, hold
++@AB_HO_SS@ and +@AB_HO_FF@ ps at SS and FF.
+
+Power
+~~~~~
+
+The static drop inside the block is @IR@ at the workload power of @PWR@ mW, which carries 8.4 mW of assumed SRAM
+power (four fakeram_256x128 at 1.5 mW, three others at 0.8 mW). The SoC must hold every M9 pin within its own share of
+the supply budget at @MA@ mA per rail and instance (@PWR@ mW at 0.7 V). As for ``cowbell_sch``, these are estimates.
+
+Scan
+~~~~
+
+Eight chains of 1,455 flops each, 11,640 in all, with the same ports and protocol as ``cowbell_sch``'s.
+
+Allowed skew between instances
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Derived as for ``cowbell_sch``, from the joints' margins through the models less 5% of both trees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Receiver's clock
+     - Limited by
+     - Margin through the models
+     - Variation of both trees
+     - Allowed skew
+   * - later than the sender's
+     - hold at FF
+     - +@AB_HO_FF@ ps
+     - 0.05 x 2 x @INS_FF@ = @VAR_FF@ ps
+     - @LATER@ ps
+   * - earlier than the sender's
+     - setup at SS
+     - +@AB_SU_SS@ ps
+     - 0.05 x 2 x @INS_SS@ = @VAR_SS@ ps
+     - @EARLIER@ ps
+
+Flat timing of four instances
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same script timed four instances of run 25's final netlist, each with its own SPEF, as in section Flat timing of
+four instances, with the source latency stepping @LATER@ ps up and @EARLIER@ ps down. Slack in ps:
+
+@FLAT_TABLE@
+
 Hand-off
 --------
 

@@ -18,7 +18,7 @@ FLAT_SPEFS := $(FLAT_VIEWS_DIR)/$(TOP)_ss.spef $(FLAT_VIEWS_DIR)/$(TOP)_ff.spef
 # instances). each run steps the instances' source latency by it.
 ifeq ($(BLOCK),cowbell_sch_u64)
 FLAT_LATER ?= 80
-FLAT_EARLIER ?= 575
+FLAT_EARLIER ?= 580
 FLAT_BAD_LATER ?= 130
 else
 FLAT_LATER ?= 55
