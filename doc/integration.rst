@@ -6,7 +6,9 @@ enters the west edge of the first instance, and each instance repeats it on its 
 the fourth instance sees a word 9 cycles after the first, and the east edge of the last instance may be left open.
 Every instance sits over the precoder weight buffer, which fills the notch in its south edge. The figures below come
 from run 18, the release 1.1 build (a fresh clone of commit ``7800e67``), unless a line names another; its status is in
-the README. Release 1.0 (run 16, commit ``81120f4``) had the same outline, pins and pin table.
+the README. Release 1.0 (run 16, commit ``81120f4``) had the same outline, pins and pin table. The derivative at 64
+users, ``cowbell_sch_u64``, is integrated the same way, four instances of its own kind; section Derivative
+``cowbell_sch_u64`` gives what differs.
 
 Outline
 -------
@@ -336,8 +338,7 @@ the abutment logs from ``FLAT_VIEWS_DIR`` (by default the build's flow and views
 
 ``flat_array.rpt`` holds the table of every group, ``<session>.log`` the session's lines and ``<session>_paths.rpt``
 the worst path of each group. ``FLAT_LATER`` and ``FLAT_EARLIER`` set the skew steps. For the derivative, set
-``BLOCK=cowbell_sch_u64``. Run 20's database of the derivative, built before the ECO fixes of release 1.2, passed every run
-with 80 ps and 575 ps. The final database of the derivative has not been run.
+``BLOCK=cowbell_sch_u64``; its figures are in section Derivative ``cowbell_sch_u64``.
 
 Not covered
 ~~~~~~~~~~~
@@ -356,7 +357,7 @@ Derivative ``cowbell_sch_u64``
 own (Cowbell-SCH specification, section Derivative at 64 users). Its ports, clock, modes, reset, scan chains' count,
 stream budgets, interface timing and protocol are those of ``cowbell_sch``, and everything in the sections above holds
 for it except the figures below, which come from run 25, the derivative's release 1.2 build (a fresh clone of commit
-``@COMMIT@``). The derivative abuts only instances of its own kind: its outline, pin offsets and strap pitch differ
+``8cac005``, with two commits pulled before its hold stage, as its run record says). The derivative abuts only instances of its own kind: its outline, pin offsets and strap pitch differ
 from ``cowbell_sch``'s, so an SoC uses four instances of one kind, never both in one array.
 
 Outline and pins
@@ -397,32 +398,32 @@ Clock
      - Insertion delay
      - Skew at registers
    * - SS
-     - @INS_SS@ ps
-     - @SKEW_SS@ ps
+     - 343.60 ps
+     - 68.11 ps
    * - FF
-     - @INS_FF@ ps
-     - @SKEW_FF@ ps
+     - 210.10 ps
+     - 49.49 ps
 
-The insertion delay is @INS_SS_DIFF@ ps longer at SS than ``cowbell_sch``'s, because the derivative is larger and its
+The insertion delay is 36.21 ps longer at SS than ``cowbell_sch``'s, because the derivative is larger and its
 latest registers sit behind the configuration's per-word clock gates, one gate level deeper than the rest. It stands
-@INS_SS_ROOM@ ps under the limit of 350 ps.
+6.40 ps under the limit of 350 ps.
 
 Stream budgets, Liberty models and abutment
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The budgets are those of section Stream budgets. The Liberty models are named ``cowbell_sch_u64_<corner>_late.lib``,
 ``cowbell_sch_u64_<corner>_early.lib`` and their ``_shift`` twins, read as in section Liberty models. Compared with the
-routed block (``make check_liberty BLOCK=cowbell_sch_u64``), every arc agrees within @LIB@ ps at SS, TT and FF in
+routed block (``make check_liberty BLOCK=cowbell_sch_u64``), every arc agrees within 0.76 ps at SS, TT and FF in
 both modes, against a limit of 5 ps. Two instances joined through the final functional models meet setup and hold
-over the 65 stream paths (``make check_abutment BLOCK=cowbell_sch_u64``): setup +@AB_SU_SS@ and +@AB_SU_FF@ ps, hold
-+@AB_HO_SS@ and +@AB_HO_FF@ ps at SS and FF.
+over the 65 stream paths (``make check_abutment BLOCK=cowbell_sch_u64``): setup +616.47 and +794.74 ps, hold
++194.10 and +103.45 ps at SS and FF.
 
 Power
 ~~~~~
 
-The static drop inside the block is @IR@ at the workload power of @PWR@ mW, which carries 8.4 mW of assumed SRAM
+The static drop inside the block is 0.85% on VDD and 0.80% on VSS (limit 2% of 0.7 V per rail) at the workload power of 26.93 mW, which carries 8.4 mW of assumed SRAM
 power (four fakeram_256x128 at 1.5 mW, three others at 0.8 mW). The SoC must hold every M9 pin within its own share of
-the supply budget at @MA@ mA per rail and instance (@PWR@ mW at 0.7 V). As for ``cowbell_sch``, these are estimates.
+the supply budget at 38.5 mA per rail and instance (26.93 mW at 0.7 V). As for ``cowbell_sch``, these are estimates.
 
 Scan
 ~~~~
@@ -444,22 +445,106 @@ Derived as for ``cowbell_sch``, from the joints' margins through the models less
      - Allowed skew
    * - later than the sender's
      - hold at FF
-     - +@AB_HO_FF@ ps
-     - 0.05 x 2 x @INS_FF@ = @VAR_FF@ ps
-     - @LATER@ ps
+     - +103.45 ps
+     - 0.05 x 2 x 210.10 = 21.0 ps
+     - 80 ps
    * - earlier than the sender's
      - setup at SS
-     - +@AB_SU_SS@ ps
-     - 0.05 x 2 x @INS_SS@ = @VAR_SS@ ps
-     - @EARLIER@ ps
+     - +616.47 ps
+     - 0.05 x 2 x 343.60 = 34.4 ps
+     - 580 ps
 
 Flat timing of four instances
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The same script timed four instances of run 25's final netlist, each with its own SPEF, as in section Flat timing of
-four instances, with the source latency stepping @LATER@ ps up and @EARLIER@ ps down. Slack in ps:
+four instances, with the source latency stepping 80 ps up and 580 ps down. Slack in ps:
 
-@FLAT_TABLE@
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Check
+     - Paths
+     - Alone
+     - Models
+     - Even
+     - Later 80 ps
+     - Earlier 580 ps
+   * - functional
+     - setup, SS
+     - inside each instance
+     - +26.86
+     -
+     - +26.86
+     - +26.86
+     - +26.86
+   * - functional
+     - setup, SS
+     - each joint
+     -
+     - +616.47
+     - +587.18
+     - +667.18
+     - +7.18
+   * - functional
+     - hold, FF
+     - inside each instance
+     - +5.09
+     -
+     - +5.09
+     - +5.09
+     - +5.09
+   * - functional
+     - hold, FF
+     - each joint
+     -
+     - +103.45
+     - +89.95
+     - +9.95
+     - +669.95
+   * - shift
+     - setup, SS
+     - inside each instance
+     - +9009.66
+     -
+     - +9009.66
+     - +9009.66
+     - +9009.66
+   * - shift
+     - setup, SS
+     - each joint
+     -
+     - not run
+     - +9569.98
+     - +9649.98
+     - +8989.98
+   * - shift
+     - hold, FF
+     - inside each instance
+     - +5.09
+     -
+     - +5.09
+     - +5.09
+     - +5.09
+   * - shift
+     - hold, FF
+     - each joint
+     -
+     - not run
+     - +89.95
+     - +9.95
+     - +669.95
+
+Every instance and every joint read the same figure to 0.01 ps. The worst port paths are ``carrier_id`` in setup
+(+11.67 ps at SS, the block's worst path, which sign-off reads too) and the east outputs of the last instance in hold
+(+10.30 ps at FF). No internal path reads worse in the array than alone. Internal setup inside the instances is +26.86
+ps, since the block's worst setup path starts at a port. The run of ``make signoff`` on run 25 stepped 575 ps, the
+value derived from run 20, and passed too; this table is the run with 580 ps (``make flat_array
+BLOCK=cowbell_sch_u64`` at ``00b0bfd`` on run 25's build). Run 23's database, before the hold round, read -0.36 ps
+inside every instance, alone and in the array, at the same scan input that sign-off named, and failed. The check
+fails at FF with the receivers' clocks 130 ps later (``make flat_array_bad BLOCK=cowbell_sch_u64``, run on run 25's
+database).
 
 Hand-off
 --------

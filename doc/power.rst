@@ -29,8 +29,9 @@ Power by group
 It runs the bench's workload on the netlist written from the database, under Verilator with Liberty cell models, reads
 the activity as SAIF into OpenSTA with the TT views and the extracted parasitics, and sums every instance into exactly
 one row. The flop clock pins' row is the clock nets' switching power, split from the nets' drivers in proportion to the
-flops' pin capacitance. Figures in mW, release 1.0 from run 17 (a rebuild of run 16's flow) and release 1.1 from run
-18, both on the final database:
+flops' pin capacitance. Figures in mW, release 1.0 from run 17 (a rebuild of run 16's flow), release 1.1 from run
+18 and the derivative ``cowbell_sch_u64`` of release 1.2 from run 25, each on the final database; the derivative's
+assumed SRAM power is 8.4 mW (four fakeram_256x128 at 1.5 mW, three others at 0.8 mW):
 
 .. list-table::
    :header-rows: 1
@@ -38,59 +39,96 @@ flops' pin capacitance. Figures in mW, release 1.0 from run 17 (a rebuild of run
    * - Group
      - Release 1.0
      - Release 1.1
+     - Derivative, 1.2
    * - clock root and trunk buffers
      - 1.604 (160 cells)
      - 0.969 (268)
+     - 1.085 (346)
    * - clock leaf buffers
      - 5.346 (995)
      - 1.820 (1,090)
+     - 1.819 (1,266)
    * - delay-trim buffers
      - 0.130 (12)
      - 0.224 (19)
+     - 0.256 (22)
    * - clock gates
      - 0.060 (86)
      - 0.103 (182)
+     - 0.117 (217)
    * - macro clock buffers
      - 0.028 (7)
      - 0.023 (7)
+     - 0.023 (8)
    * - dummy loads of the tree builder
      - 0.267 (798)
      - 0.161 (687)
+     - 0.129 (761)
    * - clock nets into the flop clock pins
      - 1.466
      - 0.648
+     - 0.700
    * - flops (9,998), internal power mostly at the clock pin
      - 8.692
      - 4.684
+     - 5.013 (11,640 flops)
    * - hold buffers
      - 0.067 (1,907)
      - 0.046 (963)
+     - 0.050 (1,435)
    * - logic
      - 3.097
      - 3.064
+     - 3.124
    * - repair and port buffers
      - 1.164
      - 1.144
+     - 1.223
    * - SRAM views, clock energy and leakage
      - 4.715
      - 4.715
+     - 4.950
    * - sum of the groups (Liberty power)
      - 26.638
      - 17.599
+     - 18.490
    * - assumed SRAM power
      - 6.900
      - 6.900
+     - 8.400
    * - total
      - 33.538
      - 24.499
+     - 26.890
    * - sign-off figure
      - 33.600
      - 24.528
+     - 26.933
 
 Each sum agrees with OpenSTA's own total of the session within 0.005%. What is left against the sign-off figure (0.062
 and 0.029 mW, under 0.2%) is the window: the script counts the 50,028 cycles after the bench's reset, the sign-off its
 whole run of 51,153 ns. Of the leakage (0.914 and 0.921 mW), 0.773 mW is the SRAM views', 0.076 and 0.069 mW the LVT
 cells' and 0.064 and 0.079 mW the SLVT cells'. Switching is 23% and 26% of the Liberty power, internal power the rest.
+
+For the derivative (run 25, ``make stage_power BLOCK=cowbell_sch_u64``), the sum agrees with OpenSTA's total within
+0.0034%, and 0.043 mW (0.16%) is left against the sign-off figure, for the same window. Its leakage is 1.082 mW: 0.902
+mW the SRAM views', 0.084 mW the LVT cells' and 0.096 mW the SLVT cells'. Switching is 26.9% of the Liberty power. By
+unit it draws 5.32 mW in the beam projection, 0.98 mW in the top-level registers, 0.43 mW in the configuration tables,
+0.27 mW in the matcher, 0.18 to 0.22 mW in each of the four score lanes and 0.14 mW in the rate history, by the same
+heuristic as below. Against release 1.1 at 48 users, the seventh macro and the fourth lane add 1.5 mW of assumed SRAM
+power, 0.24 mW of SRAM views and 0.33 mW of flops; the matcher at 64 users draws about as much as at 48 (0.27 against
+0.22 mW), since its candidate array is gated.
+
+Gate sizing and power recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gate sizing stage after the tree (``flow/size.tcl``, ``scripts/gate_size.py``, after Gate Sizing for Cell Library
+Based Designs, section Algorithms) takes
+area as its measure of power. It saves area but no power at the workload: in release 1.1, 152 um² and +0.02 mW; on the
+derivative (run 20, ``make stage_power`` on 5_cts and 5_1_size), 1,826 cells resized, 174 um² saved, and the Liberty
+power went from 18.402 to 18.410 mW, most likely because the smaller buffers' slower edges cost more internal power in the logic they
+drive than their own capacitance saves. OpenROAD's power recovery (``repair_timing -recover_power``) was not run on
+either block. Both stay open in the README.
 
 By unit, the flops count by their names and the logic that synthesis names without hierarchy by the nearest register
 or SRAM that it feeds, which is a heuristic (mW, flops and logic together):

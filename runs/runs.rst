@@ -29,6 +29,10 @@ Run Stage reached          NUM_USERS WNS (ns) TNS (ns)   Hold (ns)    Overflow D
 20  sign-off, derivative   64        +0.010   0          +0.001       0        0     66,241    9,695.5  578bb66
 21  clean build, 1.1 flow  48        +0.016   0          +0.004       0        0     55,570    8,206.3  0855f2a
 22  derivative, fresh      64        +0.002   0          +0.001       0        0     66,494    9,726.9  0855f2a
+23  derivative, fresh      64        +0.009   0          -0.000       0        0     66,474    9,727.0  549a7f3
+24  cowbell_sch, 549a7f3   48        +0.016   0          +0.004       0        0     55,570    8,206.3  549a7f3
+25  derivative release     64        +0.012   0          +0.005       0        0     66,485    9,728.2  8cac005 (*******)
+26  cowbell_sch, hold rnd  48        +0.016   0          +0.004       0        0     55,570    8,206.3  8cac005
 === ====================== ========= ======== ========== ============ ======== ===== ========= ======== ================
 
 (*) The RTL of that commit, with the flow scripts as they stood before they were first committed in ea1e4ed.
@@ -45,6 +49,9 @@ and taps. From run 9 on, the DRC column counts the router's violations; sign-off
 
 (******) With ``d015eae`` (the record and documents, no flow input) pulled into the clone before its sign-off step.
 
+(*******) With ``9a32abf`` and ``ba9178a`` (the scan-shift bench's top, the date of the hold round's unchanged copy)
+pulled before its hold stage. Run 23's hold is sign-off's -0.36 ps, shown rounded.
+
 n/r: not recorded.
 
 Records: `Run 1, trial synthesis <01_trial_synthesis.rst>`_, `Run 2, first placement
@@ -53,4 +60,5 @@ Records: `Run 1, trial synthesis <01_trial_synthesis.rst>`_, `Run 2, first place
 <05_clock_tree_rework.rst>`_, `Run 9, first routed block and first full sign-off <06_first_signoff.rst>`_, `Run 10, first full pass
 <07_full_pass.rst>`_, `Run 11, closure of the grid, the tree and the register names <08_closure.rst>`_, `Run 12, clean
 build from a fresh clone <09_clean_build.rst>`_, `Runs 13 to 16, from the ECO stage to the release build
-<10_release.rst>`_, `Runs 17 to 19, release 1.1: power recovery <11_release_1_1.rst>`_, `Runs 20 to 22, release 1.2: the derivative at 64 users <12_derivative_u64.rst>`_.
+<10_release.rst>`_, `Runs 17 to 19, release 1.1: power recovery <11_release_1_1.rst>`_, `Runs 20 to 22, release 1.2: the derivative at 64 users <12_derivative_u64.rst>`_, `Runs 23 to 26, release 1.2: the
+hold round and the sign-off of the derivative <13_release_1_2.rst>`_.
