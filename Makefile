@@ -5,7 +5,7 @@ export TMPDIR := /tmp
 
 include flow/block.mk
 
-.PHONY: all model cases signoff-function signoff-function-u64 signoff-early ci signoff release handoff clean
+.PHONY: all model cases signoff-function signoff-function-u64 signoff-early signoff-early-synth ci signoff release handoff clean
 
 all: ci
 
@@ -26,8 +26,21 @@ cases:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
 
-signoff-early: place
-	signoff run $(SIGNOFF_CONFIG) --early build/flow/4_place.odb
+# the early check of the named level, on its placed database, or with
+# EARLY_STAGE=1_synth.v on its synthesized netlist
+EARLY_STAGE ?= 4_place.odb
+signoff-early: $(FLOW_DIR)/$(EARLY_STAGE)
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/$(EARLY_STAGE)
+
+# CI places the named level only, so every other level is checked on its
+# synthesized netlist. each level's verdict is printed; any failure fails.
+LEVELS := cowbell_sch cowbell_sch_u64 cowbell_sch_u64_f1229
+signoff-early-synth:
+	@status=0; \
+	for level in $(filter-out $(BLOCK),$(LEVELS)); do \
+		$(MAKE) --no-print-directory signoff-early BLOCK=$$level EARLY_STAGE=1_synth.v || status=1; \
+	done; \
+	exit $$status
 
 # the derivative's function checks, from the same sources. the speed grade
 # has the derivative's RTL and bench, so its limits and design are checked.
@@ -36,7 +49,7 @@ signoff-function-u64:
 	signoff run signoff/cowbell_sch_u64_f1229.toml --only lock,design --out build/signoff/f1229_function
 
 ci: model cases bench xcheck signoff-function signoff-function-u64 place check_register_names check_floorplan \
-	scan-shift signoff-early
+	scan-shift signoff-early signoff-early-synth
 
 # whole sign-off from a clean build. every check runs before the result
 # counts, the command's own first.

@@ -8,8 +8,8 @@ CASES := workload stream projection matcher backpressure config errors reset_mid
 XCHECK_CASE ?= reset_mid
 PERIOD_NS := 1.0172
 
-# COWBELL_U64 points the bench at the derivative and its cases
-BENCH_DEFINES := $(if $(filter cowbell_sch_u64,$(BLOCK)),COWBELL_U64)
+# COWBELL_U64 points the bench at the 64-user cell and its cases
+BENCH_DEFINES := $(if $(filter cowbell_sch_u64%,$(BLOCK)),COWBELL_U64)
 
 SOURCES := tb/cowbell_sch_tb.sv $(wildcard rtl/*.sv) $(BLOCK_RTL) $(wildcard models/*.v)
 BENCH := $(BENCH_DIR)/obj/Vcowbell_sch_tb
