@@ -239,3 +239,13 @@ in outline, notch and every pin (``make check_dropin``). The Liberty models agre
 +204.42 and +98.15 ps at SS and FF, which sets the allowed skew between instances at 75 ps receiver-later and 380 ps
 receiver-earlier. The flat-array, scan-shift and four-state scripts had not finished when work stopped, so they are
 not reported for run 29.
+
+Checks of the level outside the layout
+--------------------------------------
+
+Until ``8cc9333`` the four-state run and the bench of this level compiled the bench without the 64-user define, so
+``make xcheck BLOCK=cowbell_sch_u64_f1229`` simulated the 48-user ``cowbell_sch`` on the 48-user cases, and its
+early check read the 48-user block's placed database. No figure of this record came from either. At ``8cc9333`` the
+four-state run simulates the 64-user cell on the 64-user case ``reset_mid`` and passes (28 words compared, 3 slots,
+16,399 cycles), and ``signoff run --early`` on the level's synthesized netlist gives SIGNOFF PARTIAL with lock,
+exceptions, constrained (19 items) and sdc (20 items) passed; CI now runs that early check at every landing.

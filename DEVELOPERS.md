@@ -11,11 +11,14 @@ run takes about 20 GB), before the first `make`:
 A stage reruns when the content of its inputs changes, not their dates (each stage keeps a `.sum` of its inputs), so a
 checkout laid anew over a kept build folder redoes only the stages whose scripts or inputs differ.
 
-## Two blocks
+## Three levels
 
-`BLOCK` selects the hardened block on every make target: `cowbell_sch` (the default) or `cowbell_sch_u64`. The
-derivative builds into `build/u64/`, reads `signoff/cowbell_sch_u64.toml` and runs the bench with the define
-`COWBELL_U64` on the cases in `tests/cases/u64/`. Its top wraps `cowbell_sch`, so every instance path starts with
+`BLOCK` selects the level on every make target: `cowbell_sch` (the default), `cowbell_sch_u64` or
+`cowbell_sch_u64_f1229`. The derivative builds into `build/u64/`, reads `signoff/cowbell_sch_u64.toml` and runs the
+bench with the define `COWBELL_U64` on the cases in `tests/cases/u64/`. The speed grade builds the same cell into
+`build/f1229/` with its own functional SDC and configuration, and the same bench, define and cases. Every target that
+a level's build reads takes its paths from `$(FLOW_DIR)`, never from one level's folder, and CI runs the early check of
+each level (`make signoff-early-synth` for the levels that it does not place). Its top wraps `cowbell_sch`, so every instance path starts with
 `u_sch.`; scripts that match instance names take that prefix from `INST_PREFIX`, which `flow/block.mk` sets. Scripts
 find objects by query, and a new name pattern must take the prefix too.
 

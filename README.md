@@ -39,13 +39,13 @@ Every block below is built from one RTL, with the same ports and modes, and an S
 | Routing, DRC, LVS | no violation | 0 overflow, 0 router violations, 0 judged DRC markers, LVS passes | same | 0 overflow, 0 router violations, DRC and LVS pass | sign-off `routing`, `drc`, `lvs` |
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, release bars, 30 passed | **SIGNOFF PASS**, release bars, 30 passed | SIGNOFF FAIL, 27 passed, `electrical` and `record` failing | `make release` |
 
-The figures of `cowbell_sch` come from run 18 (a fresh clone of `7800e67`), those of `cowbell_sch_u64` from run 25 (a fresh clone of `8cac005`), both with the RTL of releases 1.1 and 1.2. Those of `cowbell_sch_u64_f1229` come from run 29, a development build with the RTL of `a96b524` and the flow of `2f01f34` whose global-route stage ran without the power recovery pass, restarted at its ECO stage as the fixes in its run record were found: not a release build. Of its own scripts, the clock report, the drop-in LEF check, the Liberty check and the abutment check ran and passed; the flat run, scan-shift and four-state runs had not finished when these figures were taken. The release history gives every figure in full, with release 1.0.
+The figures of `cowbell_sch` come from run 18 (a fresh clone of `7800e67`), those of `cowbell_sch_u64` from run 25 (a fresh clone of `8cac005`), both with the RTL of releases 1.1 and 1.2. Those of `cowbell_sch_u64_f1229` come from run 29, a development build with the RTL of `a96b524` and the flow of `2f01f34` whose global-route stage ran without the power recovery pass, restarted at its ECO stage as the fixes in its run record were found: not a release build. Of its own scripts, the clock report, the drop-in LEF check, the Liberty check and the abutment check ran and passed on run 29; the flat run and scan-shift had not finished when these figures were taken. The four-state run simulates the RTL, not the layout: at `8cc9333` it simulates the 64-user cell on its own cases and passes (`make xcheck BLOCK=cowbell_sch_u64_f1229`). The release history gives every figure in full, with release 1.0.
 
 ## What is closed and what is open
 
 Closed for `cowbell_sch` and `cowbell_sch_u64`: the documents under `doc/`, the reference model and its cases at 48 and 64 users, the frozen RTL, the self-checking testbench with coverage and mutants, the constraints by mode, one flow from synthesis to GDS, the hand-off views under `handoff/`, the own scripts and CI. `signoff/pending` holds a row for each open sign-off item (`block:check`, then its figure and reason), and the `signoff` command reads it, so a failure listed there gives SIGNOFF OPEN, never SIGNOFF PASS. It holds the speed grade's slew miss and unrecorded figures, and the views and figures of the two released blocks, which release 1.3's RTL changes and which are not yet rebuilt at this commit. Open, with the weaknesses known:
 
-- `cowbell_sch_u64_f1229`: run 29 meets setup (+5.8 ps) and hold (+3.6 ps) at 1228.8 MHz but fails slew on 33 pins, which the hold round's reroute of the ECO stage's router markers lengthened. Its release build, views, record, integration figures and flat run are still to come, and its flat run, scan-shift and four-state runs were not run to the end.
+- `cowbell_sch_u64_f1229`: run 29 meets setup (+5.8 ps) and hold (+3.6 ps) at 1228.8 MHz but fails slew on 33 pins, which the hold round's reroute of the ECO stage's router markers lengthened. Its release build, views, record, integration figures and flat run are still to come, and its flat run and scan-shift were not run to the end.
 - The ECO stage's narrow reroute (13,383 nets on run 29) stops on pins left without access (DRT-1231); its retry in the same session left 2,561 router violations that only the hold round cleared, so the retry needs a fresh session.
 - `cowbell_sch` and `cowbell_sch_u64` are not yet rebuilt with release 1.3's RTL and flow; a development build of the derivative at this flow met setup at global route (+1.8 ps) and stalled in its ECO stage at 2,787 router violations after the same pin-access retry.
 - The power recovery pass swaps almost nothing: 54 of 4,014 SLVT cells on run 28's database (3 uW of leakage), 0 on the derivative, since the clock tree holds most SLVT cells and the rest lie on paths under the 25 ps margin.
@@ -62,12 +62,13 @@ Closed for `cowbell_sch` and `cowbell_sch_u64`: the documents under `doc/`, the 
 
 ## Build and test
 
-Tools: Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3, the ASAP7 kit under `$FLOW_HOME/platforms/asap7`, and the `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from that command counts as signed off. Every target takes `BLOCK=cowbell_sch` (the default) or `BLOCK=cowbell_sch_u64`, which selects the top, `signoff/<block>.toml`, the build folder (`build/` or `build/u64/`) and the bench's cases. The flow targets take `BLOCK=cowbell_sch_u64_f1229` too, with its build in `build/f1229/`. `build/` may be a link to a cache folder, and every result is rebuilt from the committed files.
+Tools: Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3, the ASAP7 kit under `$FLOW_HOME/platforms/asap7`, and the `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from that command counts as signed off. Every target takes `BLOCK=cowbell_sch` (the default), `BLOCK=cowbell_sch_u64` or `BLOCK=cowbell_sch_u64_f1229`, which selects the top, `signoff/<block>.toml`, the build folder (`build/`, `build/u64/` or `build/f1229/`) and the bench's cases. The speed grade has the cell, bench and cases of `cowbell_sch_u64`, with its own functional SDC. `build/` may be a link to a cache folder, and every result is rebuilt from the committed files.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command run by CI: model self-test, case check of both sizes, bench, four-state run, `signoff run --only lock,design,bench,coverage,mutants` of `cowbell_sch`, `--only lock,design,bench` of `cowbell_sch_u64`, flow through placement, floorplan check, scan-shift simulation, `signoff run --early` on the placed database |
+| `make ci` | the test command run by CI: model self-test, case check of both sizes, bench and four-state run of `cowbell_sch`, `signoff run --only lock,design,bench,coverage,mutants` of `cowbell_sch`, `--only lock,design,bench` of `cowbell_sch_u64`, `--only lock,design` of `cowbell_sch_u64_f1229`, flow of `cowbell_sch` through placement, its floorplan check and scan-shift simulation, and `signoff run --early` at every level: on the placed database of `cowbell_sch` and on the synthesized netlists of `cowbell_sch_u64` and `cowbell_sch_u64_f1229`, each verdict in the log. CI leaves out the 64-user levels' bench runs beyond sign-off's `bench` of `cowbell_sch_u64`, their four-state runs, and their flow past synthesis |
 | `make signoff BLOCK=...` | every stage from a clean checkout to GDS and views, then the full `signoff run` and every own script |
+| `make signoff-early BLOCK=...` | `signoff run --early` on the level's placed database, or with `EARLY_STAGE=1_synth.v` on its synthesized netlist |
 | `make release`, `make handoff` | `signoff run --release` on the build; copy the views to `handoff/` |
 | `make bench`, `make place`, `make final`, `make views` | bench runs, flow to placement, flow to `6_final.*`, hand-off views into `<build>/views/` |
 | `make clock_report check_liberty check_abutment flat_array stage_power hold_classes path_classes check_register_names unit_cells` | own scripts: insertion delay, skew and SLVT share, Liberty check, two and four abutted instances, power by group, hold buffers and worst setup paths by class, register names, cells by unit |
