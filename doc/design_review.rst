@@ -44,9 +44,9 @@ specification, and the bench run or flow check that covers it. Bench runs are na
      - ``reset_mid``, bench stream check, ``stream``
    * - DR-6
      - serious
-     - Back-to-back conflict rows overflow a one-row holding register while the matcher reads.      e
-     - Two payload words a row, so rows come at most very other cycle; the select waits for the     m next strobe with no row pending.
-     - ``config`` (64-row packet during atching)
+     - Back-to-back conflict rows overflow a one-row holding register while the matcher reads.
+     - Two payload words a row, so rows come at most every other cycle; the select waits for the next strobe with no row pending.
+     - ``config`` (64-row packet during matching)
    * - DR-7
      - serious
      - Both profile macros of a leg in MY put profile 1's pins against the notch.
@@ -56,7 +56,7 @@ specification, and the bench run or flow check that covers it. Bench runs are na
      - serious
      - At FF, east registers early and west registers late fail the joined hold by about 20 ps.
      - East outputs hold until 40 ps after the mean clock arrival (output delay -min -40 ps).
-     - Joined two-instance timing through the Liberty models, not built yet (it needs the routed block's views)
+     - ``make check_abutment`` (two instances joined through the final Liberty models, setup and hold at SS and FF) and ``make flat_array`` (four instances timed flat)
    * - DR-9
      - serious
      - The stated outline gave 49.9% utilisation and too little room for halos and channels.
@@ -151,8 +151,11 @@ specification, and the bench run or flow check that covers it. Bench runs are na
      - medium
      - The pocket's rails reach the grid only through M9 straps that cross its 12.7 um. A strap pitch that misses one
        net there leaves the macro clock buffers unpowered.
-     - The M9 pairs (10.8 um pitch, 5.4 um apart) put VDD at x = 21.84 um and VSS at x = 27.24 um, both inside the
-       pocket (18.72 to 31.50 um).
+     - The M9 pairs (VSS and VDD straps 1.2 um apart, at a pitch of the leg width over nine: 5.574 um in
+       ``cowbell_sch``, 5.844 um in ``cowbell_sch_u64``) put four straps wholly inside the pocket of ``cowbell_sch``
+       (18.72 to 31.446 um): VDD at x = 20.409 and 25.983 um, VSS at x = 24.183 and 29.757 um. Each pocket of
+       ``cowbell_sch_u64`` (18.72 to 33.876 um and 176.508 to 191.664 um) holds three whole pairs. Strap centres
+       from the power-grid stage's database.
      - Sign-off ``grid`` (each supply net in one piece)
    * - R-8
      - medium

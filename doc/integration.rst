@@ -74,18 +74,45 @@ a top timed with the models sees it.
 Stream budgets
 --------------
 
-Each stream bit is registered next to its pin with no logic between. The budgets of the ports' SDC, which two
-abutted instances meet through their models:
+Each stream bit is registered next to its pin with no logic between. The ports' SDC counts every port delay from
+the mean register clock arrival (``at_mean_arrival clk``), not from the clock edge at the ``clk`` pin. The mean
+register clock arrival is the insertion delay later than the ``clk`` pin edge (section Clock: 307.39 ps at SS and
+187.40 ps at FF for ``cowbell_sch``). The budgets, which two abutted instances meet through their models:
 
 .. list-table::
    :header-rows: 1
 
    * - Budget
-     - Value
+     - Value, counted from the mean register clock arrival
    * - west input, east output
-     - 360 ps each, from the clock edge at the ``clk`` pin
+     - 360 ps each (input and output delay -max)
+   * - west input hold
+     - a west input may change from the mean register clock arrival on (input delay -min 0)
    * - east output hold
-     - the minimum clock-to-output of each east pin is at least 40 ps after the clock edge (output delay -min -40 ps)
+     - the minimum clock-to-output of each east pin is at least 40 ps after the mean register clock arrival (output
+       delay -min -40 ps)
+
+At the ``clk`` pin, the west inputs' setup and hold are those of the Liberty models (section Liberty models). The
+worst over the 65 west pins, rise and fall, is below; the early and late models of a corner carry the same values. A
+negative setup lets the input arrive that long after the ``clk`` pin edge. A stream source other than an abutted
+instance, such as the SoC logic that drives the first instance's west pins, must hold its outputs at least the hold
+below after that instance's ``clk`` pin edge; a source that changes its outputs 40 ps after that edge misses hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block (models in the hand-off)
+     - Setup at SS / TT / FF
+     - Hold at SS / TT / FF
+   * - ``cowbell_sch``, release 1.1
+     - -88.4 / -83.7 / -77.4 ps
+     - 145.5 / 121.1 / 108.9 ps
+   * - ``cowbell_sch_u64``, release 1.2
+     - -33.5 / -49.7 / -54.8 ps
+     - 120.4 / 102.7 / 90.8 ps
+   * - ``cowbell_sch_u64_f1229``
+     - no released models yet; take them from its Liberty models once released
+     - as setup
 
 The 40 ps lets each instance pad its own side of the abutted hold path, so the joined path holds at FF with both
 instances at their worst permitted port-register skew. Two instances joined through the final models meet setup and
@@ -411,7 +438,8 @@ latest registers sit behind the configuration's per-word clock gates, one gate l
 Stream budgets, Liberty models and abutment
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The budgets are those of section Stream budgets. The Liberty models are named ``cowbell_sch_u64_<corner>_late.lib``,
+The budgets are those of section Stream budgets, counted from the derivative's own mean register clock arrival, the
+insertion delay above after the ``clk`` pin edge. The Liberty models are named ``cowbell_sch_u64_<corner>_late.lib``,
 ``cowbell_sch_u64_<corner>_early.lib`` and their ``_shift`` twins, read as in section Liberty models. Compared with the
 routed block (``make check_liberty BLOCK=cowbell_sch_u64``), every arc agrees within 0.76 ps at SS, TT and FF in
 both modes, against a limit of 5 ps. Two instances joined through the final functional models meet setup and hold
@@ -548,7 +576,7 @@ database).
 
 
 Speed grade ``cowbell_sch_u64_f1229``
-------------------------------------
+-------------------------------------
 
 ``cowbell_sch_u64_f1229`` is the cell ``cowbell_sch_u64`` closed at 1228.8 MHz (0.8138 ns) for SoCs that clock the
 baseband at ten times the sample rate (Cowbell-SCH specification, section Speed grade at 1228.8 MHz). It is a drop-in
@@ -595,7 +623,7 @@ derived as for ``cowbell_sch``, from run 29's joints through its models less 5% 
 meet setup by +412.90 and +592.55 ps and hold by +204.42 and +98.15 ps at SS and FF. The flat run of four
 instances with these skews had not finished when work stopped. Its functional SDC is
 ``constraints/cowbell_sch_u64_f1229_func.sdc``, which sets the period and the two budgets and reads the common
-functional constraints.
+functional constraints; its budgets count from the mean register clock arrival, as in section Stream budgets.
 
 Hand-off
 --------

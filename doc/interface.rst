@@ -83,12 +83,14 @@ Payload bits not listed are ignored. Active-mask bits of users at or above ``NUM
 Errors
 ~~~~~~
 
-The following count as malformed packets of this carrier and increment the malformed count:
+Apart from headers that arrive while ``rst_n`` is low or in cycles 0 to 255 after a reset, which section `Dropped
+packets`_ covers, the following count as malformed packets of this carrier and increment the malformed count:
 
 * a reserved type,
 * a channel estimate whose user is ``NUM_USERS`` or more,
 * conflict rows whose first row plus row count exceeds 64, or whose row count is 0,
-* a packet cut short, by a cycle with ``west_valid`` low or by a header before its last payload word.
+* a packet cut short, by a cycle with ``west_valid`` low or by a header before its last payload word, unless its header
+  was dropped (see `Dropped packets`_).
 
 A malformed packet has the following effect. A cut-short channel estimate writes nothing. A cut-short SE table or active
 mask keeps the payload words that arrived, and a cut-short conflict-row packet keeps its complete rows. The other errors
@@ -98,30 +100,36 @@ and not counted. A header that cuts a packet short starts a new packet.
 Dropped packets
 ~~~~~~~~~~~~~~~
 
-A well-formed packet of this carrier is dropped whole, and the dropped-packet count is incremented, when its header
-arrives
+A packet of this carrier is dropped whole, and the dropped-packet count is incremented once at its header, when the
+header arrives
 
-* during the reset or the initialisation pass, or
-* as a conflict-row packet while a bank select is pending (see `Conflict table`_).
+* in cycles 1 to 255 after a reset (see `Reset and initialisation`_), whatever its type and fields, or
+* as a conflict-row packet with a legal row range (a row count of 1 or more, first row plus row count at most 64)
+  while a bank select is pending (see `Conflict table`_).
+
+The payload words of a dropped packet are ignored: they write nothing, and cutting the packet short adds nothing to
+the malformed count. A conflict-row header with an illegal range while a select is pending is malformed and increments
+the malformed count only. A header while ``rst_n`` is low, or in cycle 0 after a reset, is dropped and counted nowhere.
 
 Configuration registers
 -----------------------
 
 Configuration packets write shadow registers. The shadow SE table, noise floor and active mask are copied to the
-registers that scheduling uses at an accepted strobe, but only when no SE-table, noise-floor or active-mask packet is
-partly received in that cycle. Otherwise the copy waits for the next accepted strobe. Every user in a slot is therefore
-scored with one table, one noise floor and one mask.
+registers that scheduling uses at an accepted strobe, but only when no SE-table, noise-floor or active-mask packet of
+this carrier is partly received in that cycle. Otherwise the copy of all three waits for the next accepted strobe, so a
+slot keeps the values of the last copy, and if such packets are partly received at every accepted strobe the copy never
+happens. Every user in a slot is therefore scored with one table, one noise floor and one mask.
 
-=================== ======================= ========= =====================================================
-Register            Size                    Reset     Written by
-=================== ======================= ========= =====================================================
-SE table            64 x 16 bits, unsigned  all 0     SE-table packet, word by word
-noise floor         10 bits                 0         noise-floor packet
-active mask         ``NUM_USERS`` bits      all 0     active-mask packet, word by word
-conflict banks      2 x 64 rows x 64 bits   all 0     conflict-row packet, into the inactive bank
-active bank         1 bit                   0         bank select, at an accepted strobe
-pending select      1 bit and a flag        none      bank-select packet
-=================== ======================= ========= =====================================================
+=================== ======================= ================= =====================================================
+Register            Size                    Reset             Written by
+=================== ======================= ================= =====================================================
+SE table            64 x 16 bits, unsigned  all 0             SE-table packet, word by word
+noise floor         10 bits                 0                 noise-floor packet
+active mask         ``NUM_USERS`` bits      all 0             active-mask packet, word by word
+conflict banks      2 x 64 rows x 64 bits   all 0             conflict-row packet, into the inactive bank
+active bank         1 bit                   0                 bank select, at an accepted strobe
+pending select      1 bit and a flag        no select pending bank-select packet
+=================== ======================= ================= =====================================================
 
 Conflict table
 ~~~~~~~~~~~~~~
@@ -130,8 +138,10 @@ Bit b of row r is 1 where beam b conflicts with beam r. The table need not be sy
 the winner's beam. Conflict rows are written to the bank that is not active. A bank-select packet sets the pending
 select, replacing any earlier pending value. At an accepted strobe with a select pending and no conflict row waiting to
 be written, the active bank takes the pending value and the select is no longer pending. While a select is pending,
-every conflict-row packet is dropped whole and counted, so that the bank about to become active is never modified. The
-status word reports the bank that each slot used.
+a conflict-row packet with a legal row range is dropped whole and increments the dropped count at its header; its
+payload words are ignored, so it writes no row, and cutting it short adds no malformed count. One with an illegal range
+(a row count of 0, or first row plus row count above 64) increments the malformed count only. The bank about to become
+active is therefore never modified. The status word reports the bank that each slot used.
 
 Channel estimates and profiles
 ------------------------------
@@ -189,8 +199,9 @@ Scheduling
 Slots
 ~~~~~
 
-A strobe is accepted when the block is idle: the reset and the initialisation pass are over, and the previous slot's
-scheduling, status word and rate update are finished. A strobe that is not accepted is dropped and increments the
+A strobe is accepted when the block is idle: the reset and the initialisation pass are over, the previous slot's
+scheduling is finished, its status word has entered the grant FIFO (it need not have been taken) and its rate update
+has ended. The grants of the new slot then queue behind any words still in the FIFO. A strobe that is not accepted is dropped and increments the
 overrun count. At an accepted strobe, in this order: the configuration shadows are copied (see `Configuration
 registers`_), a pending bank select is applied (see `Conflict table`_), the rate bank is swapped if an update has ended
 since the last accepted strobe, the slot number is incremented (the first slot after reset is 0), and the served rate of
@@ -315,7 +326,8 @@ conflict read and row write         The matcher read wins. A row waits in a one-
 rate read and rate update           They never meet: scoring reads the active bank during scheduling, and the update
                                     runs after the status word and writes the inactive bank.
 configuration and a slot            Shadowed, see `Configuration registers`_: a slot uses the values that were complete
-                                    at its strobe.
+                                    at its strobe, unless an SE-table, noise-floor or active-mask packet of this
+                                    carrier is partly received at the strobe.
 bank select and conflict rows       Rows are dropped while a select is pending, see `Conflict table`_.
 strobe while busy                   Dropped and counted.
 grant backpressure                  The matcher stalls; words are kept in order.
@@ -331,8 +343,9 @@ the implementation's.
 * A strobe comes 4,096 cycles or more after the previous accepted strobe, with ``grant_ready`` high in between, and is
   then accepted. A strobe less than 200 cycles after an accepted strobe is dropped and counted in that slot's status
   word. Strobes in between are avoided.
-* A configuration packet whose last word is at the west pins 8 or more cycles before a strobe takes effect at it; one
-  that starts after the strobe does not.
+* A configuration packet whose last word is at the west pins 8 or more cycles before a strobe takes effect at it,
+  unless an SE-table, noise-floor or active-mask packet of this carrier is partly received at the strobe; one that
+  starts after the strobe does not.
 * From 300 cycles before a strobe until 2,100 cycles after it, a channel estimate either repeats the data that its user
   and subband already hold or is for a user that is inactive in that slot. Such a profile takes effect at the next
   strobe at least 300 cycles after its packet ends.

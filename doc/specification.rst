@@ -162,14 +162,17 @@ Rate update
 ~~~~~~~~~~~
 
 After the status word, the update reads each user's average from the active rate bank, adds the slot's served rate,
-and writes the new average and its reciprocal to the other bank. One serial divider gives the 16 quotient bits in
-about 20 cycles a user, so the update of 64 users takes about 1,300 cycles. The banks swap at the next accepted strobe.
+and writes the new average and its reciprocal to the other bank. One serial divider gives the 16 quotient bits, and
+the update takes about 21 cycles a user, about 21 x ``NUM_USERS`` cycles in all (1,025 cycles at 48 users, see
+Implementation notes). The banks swap at the next accepted strobe.
 
 Minimum strobe spacing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Scheduling, status word and update together take at most about 2,750 cycles with ``grant_ready`` held high. A strobe
-that comes 4,096 cycles or more after the previous accepted strobe is therefore always accepted in that case. A slot at
+Scheduling, status word and update together take at most about 1,400 + 21 x ``NUM_USERS`` cycles with
+``grant_ready`` held high: about 2,400 cycles at 48 users, 2,750 at 64 and 3,100 at 80. A strobe that comes 4,096
+cycles or more after the previous accepted strobe is therefore always accepted in that case, at every size listed
+here; one that comes sooner may find the update still running and be dropped. A slot at
 30 kHz subcarrier spacing lasts 491,520 cycles.
 
 Implementation notes
