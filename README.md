@@ -66,7 +66,7 @@ Tools: Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command run by CI: model self-test, case check of both sizes, bench and four-state run of `cowbell_sch`, `signoff run --only lock,design,bench,coverage,mutants` of `cowbell_sch`, `--only lock,design,bench` of `cowbell_sch_u64`, `--only lock,design` of `cowbell_sch_u64_f1229`, flow of `cowbell_sch` through placement, its floorplan check and scan-shift simulation, and `signoff run --early` at every level: on the placed database of `cowbell_sch` and on the synthesized netlists of `cowbell_sch_u64` and `cowbell_sch_u64_f1229`, each verdict in the log. CI leaves out the 64-user levels' bench runs beyond sign-off's `bench` of `cowbell_sch_u64`, their four-state runs, and their flow past synthesis |
+| `make ci` | the test command run by CI: model self-test, case check of both sizes, bench and four-state run of `cowbell_sch`, `signoff run --only lock,design,bench,coverage,mutants` of `cowbell_sch`, `--only lock,design,bench` of `cowbell_sch_u64`, `--only lock,design` of `cowbell_sch_u64_f1229`, flow of `cowbell_sch` through placement, its floorplan check and scan-shift simulation, and `signoff run --early` at every level: on the placed database of `cowbell_sch` and on the synthesized netlists of `cowbell_sch_u64` and `cowbell_sch_u64_f1229`, each verdict in the log (a netlist has no taps, so the 64-user levels' taps are judged only by their full sign-off). CI leaves out the 64-user levels' bench runs beyond sign-off's `bench` of `cowbell_sch_u64`, their four-state runs, and their flow past synthesis |
 | `make signoff BLOCK=...` | every stage from a clean checkout to GDS and views, then the full `signoff run` and every own script |
 | `make signoff-early BLOCK=...` | `signoff run --early` on the level's placed database, or with `EARLY_STAGE=1_synth.v` on its synthesized netlist |
 | `make release`, `make handoff` | `signoff run --release` on the build; copy the views to `handoff/` |
