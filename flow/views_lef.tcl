@@ -5,8 +5,10 @@ proc setting {name default} {
     return $default
 }
 
-set database [setting VIEW_ODB build/flow/6_final.odb]
-set views_dir [setting VIEWS_DIR build/views]
+set database [setting VIEW_ODB ""]
+if {$database eq ""} { error "VIEW_ODB is not set: the make target gives the level's path" }
+set views_dir [setting VIEWS_DIR ""]
+if {$views_dir eq ""} { error "VIEWS_DIR is not set: the make target gives the level's path" }
 set top [setting TOP cowbell_sch]
 # files are named after the level, which may differ from the cell
 set view [setting VIEW_NAME $top]

@@ -9,8 +9,10 @@ set corner [string tolower [setting ABUT_CORNER ""]]
 set top [setting TOP cowbell_sch]
 # model files are named after the level, which may differ from the cell
 set view [setting VIEW_NAME $top]
-set views_dir [setting VIEWS_DIR build/views]
-set check_dir [setting ABUT_DIR build/views/check_abutment]
+set views_dir [setting VIEWS_DIR ""]
+if {$views_dir eq ""} { error "VIEWS_DIR is not set: the make target gives the level's path" }
+set check_dir [setting ABUT_DIR ""]
+if {$check_dir eq ""} { error "ABUT_DIR is not set: the make target gives the level's path" }
 set period [setting CLOCK_PERIOD_PS 1017.2]
 set stream_bits 65
 

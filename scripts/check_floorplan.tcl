@@ -1,9 +1,9 @@
 source flow/settings.tcl
 
-set database build/flow/4_place.odb
-if {[info exists ::env(CHECK_ODB)]} {
-    set database $::env(CHECK_ODB)
+if {![info exists ::env(CHECK_ODB)] || $::env(CHECK_ODB) eq ""} {
+    error "CHECK_ODB is not set: the make target gives the level's path"
 }
+set database $::env(CHECK_ODB)
 read_db $database
 
 set block [ord::get_db_block]

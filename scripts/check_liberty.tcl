@@ -11,8 +11,10 @@ set mode [setting CHECK_MODE func]
 set top [setting TOP cowbell_sch]
 # model files are named after the level, which may differ from the cell
 set view [setting VIEW_NAME $top]
-set views_dir [setting VIEWS_DIR build/views]
-set check_dir [setting CHECK_DIR build/views/check_liberty]
+set views_dir [setting VIEWS_DIR ""]
+if {$views_dir eq ""} { error "VIEWS_DIR is not set: the make target gives the level's path" }
+set check_dir [setting CHECK_DIR ""]
+if {$check_dir eq ""} { error "CHECK_DIR is not set: the make target gives the level's path" }
 set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set limit_ps 5.0
@@ -116,7 +118,8 @@ proc block_step {} {
     file delete $block_file
     set_thread_count [setting THREADS 4]
     read_corner_libraries
-    set database [setting CHECK_ODB build/flow/6_final.odb]
+    set database [setting CHECK_ODB ""]
+    if {$database eq ""} { error "CHECK_ODB is not set: the make target gives the level's path" }
     read_db $database
 
     # parasitics extracted again rather than read from the view's SPEF

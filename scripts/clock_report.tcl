@@ -7,7 +7,8 @@ proc setting {name default} {
 }
 
 set corner [string toupper [setting CLOCK_CORNER ""]]
-set database [setting CLOCK_ODB build/flow/6_final.odb]
+set database [setting CLOCK_ODB ""]
+if {$database eq ""} { error "CLOCK_ODB is not set: the make target gives the level's path" }
 set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7
 set lib_dir $platform/lib/NLDM
 

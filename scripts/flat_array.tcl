@@ -10,9 +10,12 @@ set mode [setting FLAT_MODE func]
 set top [setting TOP cowbell_sch]
 # parasitics files are named after the level, which may differ from the cell
 set view [setting VIEW_NAME $top]
-set netlist [setting FLAT_NETLIST build/flow/6_final.v]
-set spef_dir [setting FLAT_SPEF_DIR build/views]
-set flat_dir [setting FLAT_DIR build/flat_array]
+set netlist [setting FLAT_NETLIST ""]
+if {$netlist eq ""} { error "FLAT_NETLIST is not set: the make target gives the level's path" }
+set spef_dir [setting FLAT_SPEF_DIR ""]
+if {$spef_dir eq ""} { error "FLAT_SPEF_DIR is not set: the make target gives the level's path" }
+set flat_dir [setting FLAT_DIR ""]
+if {$flat_dir eq ""} { error "FLAT_DIR is not set: the make target gives the level's path" }
 set count [setting FLAT_COUNT 4]
 set runs [setting FLAT_RUNS "even 0 later 55 earlier -630"]
 set name [setting FLAT_NAME ${corner}_$mode]
@@ -613,7 +616,8 @@ proc model_slack {log check} {
 
 proc table {} {
     global flat_dir count
-    set abutment_dir [setting FLAT_ABUT_DIR build/views/check_abutment]
+    set abutment_dir [setting FLAT_ABUT_DIR ""]
+    if {$abutment_dir eq ""} { error "FLAT_ABUT_DIR is not set: the make target gives the level's path" }
     set runs [lmap {run step} [setting FLAT_RUNS "even 0 later 55 earlier -630"] {set run}]
     set failures 0
     set lines {}

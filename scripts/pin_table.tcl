@@ -5,8 +5,11 @@ proc setting {name default} {
     return $default
 }
 
-set database [setting PIN_ODB build/flow/6_final.odb]
-set table [setting PIN_TABLE build/views/cowbell_sch_pins.csv]
+set database [setting PIN_ODB ""]
+
+if {$database eq ""} { error "PIN_ODB is not set: the make target gives the level's path" }
+set table [setting PIN_TABLE ""]
+if {$table eq ""} { error "PIN_TABLE is not set: the make target gives the level's path" }
 read_db $database
 
 set block [ord::get_db_block]
