@@ -2,6 +2,7 @@ source flow/setup.tcl
 source flow/report.tcl
 source flow/summary.tcl
 source flow/reroute.tcl
+source flow/notch.tcl
 set ::clock_tree_built 1
 read_stage 6_route
 foreach scene {ss ff} {
@@ -150,45 +151,13 @@ foreach iterm $far_registers {
     incr leaf_count
 }
 
+# buffers that drive nets round the notch (flow/notch.tcl)
+strengthen_notch_drivers $block
+
 # repair_design judges slew at one corner of the two loaded. in run 13 it left
 # a BUFx10 net of 73 loads at 309 ps at SS and 327 ps at FF (limit 320 at
 # both), which only a session with FF alone showed. a margin of 10% on the
 # limit covers the 6% by which FF exceeded SS on that net.
-# drivers of nets round the notch
-# a net with pins in both legs below the notch top detours round the notch.
-# repair_design then buffers it at its driver, which leaves the whole detour
-# on the new buffer (run 22: 360 ps at SS on a BUFx2 driving 36 fF), so the
-# buffer that drives such a net is made a BUFx6f first.
-set die [$block getDieArea]
-set notch_west [expr {[$die xMin] + [$die dx] / 4}]
-set notch_east [expr {[$die xMin] + 3 * [$die dx] / 4}]
-set notch_top [expr {[$die yMin] + [$die dy] / 3}]
-set strong_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} {
-        continue
-    }
-    set west 0
-    set east 0
-    set driver ""
-    foreach iterm [$net getITerms] {
-        lassign [[$iterm getInst] getLocation] x y
-        if {$y < $notch_top && $x < $notch_west} {
-            set west 1
-        }
-        if {$y < $notch_top && $x > $notch_east} {
-            set east 1
-        }
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        }
-    }
-    if {$west && $east && $driver ne "" && [string match BUFx2* [[$driver getMaster] getName]]} {
-        puts "eco: [$driver getName] drives [$net getName] round the notch, made [$strong_buffer getName]"
-        $driver swapMaster $strong_buffer
-    }
-}
-
 # on the derivative, nets between the two legs' channels run round the notch
 # and the reroute below lengthened two of them by 12% (run 20: 287 ps before,
 # 322 and 328 ps after, limit 320), so its margin is 20%.
@@ -198,6 +167,8 @@ repair_design -slew_margin $slew_margin
 # the write data of four profile macros (run 20). setup is repaired before hold,
 # so that hold buffers are not put on paths that setup repair then reshapes.
 repair_timing -setup -repair_tns 100
+# the buffers that these repairs put on nets round the notch
+strengthen_notch_drivers $block
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 

@@ -2,6 +2,7 @@ source flow/setup.tcl
 source flow/report.tcl
 source flow/summary.tcl
 source flow/reroute.tcl
+source flow/notch.tcl
 set ::clock_tree_built 1
 read_stage 6_2_eco
 foreach scene {ss ff} {
@@ -9,15 +10,16 @@ foreach scene {ss ff} {
 }
 
 # hold round on the block as the ECO stage left it
-# the ECO stage repairs hold with a 5 ps margin on the old extraction and then
-# routes again the nets of its changed cells, clock nets among them, which
-# moves hold: run 23 read -0.36 ps at FF on the scan input of
-# u_sch.g_lane[1].u_score_lane.live_3, which had at least +5.17 ps before the
-# reroute, where a new leaf buffer took a pin on that register's clock net and
-# made it 11 ps later. this round reads the rerouted block's own extraction and, only
-# where an endpoint misses hold at SS or FF or setup at SS, repairs it, and
-# routes again the few nets round the new and resized cells. a block without a
-# miss is passed on unchanged, byte for byte.
+# the ECO stage repairs slew, setup and hold on the extraction from before its
+# reroute, and routing again the nets of its changed cells, clock nets among
+# them, moves all three: a new leaf buffer on a register's clock net can make
+# that register's clock later and take hold below zero, and a rerouted net
+# can come out longer than its repair assumed and take slew over the limit.
+# this round reads the rerouted block's own extraction and, only where a pin
+# exceeds the slew or capacitance limit at SS or FF, or an endpoint misses
+# hold at SS or FF or setup at SS, repairs it, and routes again the few nets
+# round the new and resized cells. a block without a miss is passed on
+# unchanged, byte for byte.
 set hold_margin 5
 proc worst_slack {delay corner} {
     set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -endpoint_path_count 1]
@@ -45,8 +47,16 @@ set setup_worst [worst_slack max ss]
 set setup_missed [misses max ss]
 puts [format "eco_hold: worst setup at ss %.2f ps, %d endpoints below 0" $setup_worst $setup_missed]
 
-if {$missed == 0 && $setup_missed == 0} {
-    puts "eco_hold: no hold or setup miss, 6_2_eco passed on unchanged"
+# slew and capacitance after the reroute, against the Liberty limits at both
+# loaded corners
+set slew_worst [sta::max_slew_check_slack]
+set slew_missed [sta::max_slew_violation_count]
+set cap_missed [sta::max_capacitance_violation_count]
+puts [format "eco_hold: worst slew slack %.2f ps, %d pins over the slew limit, %d over the capacitance limit" \
+    $slew_worst $slew_missed $cap_missed]
+
+if {$missed == 0 && $setup_missed == 0 && $slew_missed == 0 && $cap_missed == 0} {
+    puts "eco_hold: no slew, capacitance, hold or setup miss, 6_2_eco passed on unchanged"
     # a copy keeps its source's date, which would leave the stage out of date
     foreach suffix {.odb _drc.rpt} {
         file copy -force $flow_dir/6_2_eco$suffix $flow_dir/6_3_hold$suffix
@@ -58,11 +68,19 @@ if {$missed == 0 && $setup_missed == 0} {
 set block [ord::get_db_block]
 set places [instance_places $block]
 global_route -start_incremental
+# the margin of the ECO stage's slew repair
+if {$slew_missed > 0 || $cap_missed > 0} {
+    repair_design -slew_margin [expr {$block_name in {cowbell_sch_u64 cowbell_sch_u64_f1229} ? 20 : 10}]
+}
 if {$setup_missed > 0} {
     repair_timing -setup -setup_margin 3 -repair_tns 100
 }
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
+# the buffers that these repairs put on nets round the notch (flow/notch.tcl)
+strengthen_notch_drivers $block
+if {$missed > 0 || $setup_missed > 0} {
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
+}
 
 # only the new and resized cells move: every other placed cell is locked while
 # they are legalised

@@ -98,16 +98,16 @@ $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/6_route.sum
 
 # hold repair on the routed block, with its own extracted parasitics
 $(FLOW_DIR)/6_2_eco.sum: $(FLOW_DIR)/6_route.odb flow_always
-	$(call input_sum,$< $(COMMON_TCL) flow/extract.tcl flow/eco.tcl flow/reroute.tcl flow/report.tcl flow/summary.tcl)
+	$(call input_sum,$< $(COMMON_TCL) flow/extract.tcl flow/eco.tcl flow/reroute.tcl flow/notch.tcl flow/report.tcl flow/summary.tcl)
 
 $(FLOW_DIR)/6_2_eco.odb: $(FLOW_DIR)/6_2_eco.sum
 	EXTRACT_STAGE=6_route $(OPENROAD) -log $(FLOW_DIR)/6_route_extract.log flow/extract.tcl
 	$(OPENROAD) -log $(FLOW_DIR)/6_2_eco.log flow/eco.tcl
 
-# a hold round on the rerouted block, which passes it on unchanged when no
-# endpoint misses hold
+# a hold round on the rerouted block, which passes it on unchanged when no pin
+# exceeds the slew or capacitance limit and no endpoint misses hold or setup
 $(FLOW_DIR)/6_3_hold.sum: $(FLOW_DIR)/6_2_eco.odb flow_always
-	$(call input_sum,$< $(COMMON_TCL) flow/extract.tcl flow/eco_hold.tcl flow/reroute.tcl flow/report.tcl flow/summary.tcl)
+	$(call input_sum,$< $(COMMON_TCL) flow/extract.tcl flow/eco_hold.tcl flow/reroute.tcl flow/notch.tcl flow/report.tcl flow/summary.tcl)
 
 $(FLOW_DIR)/6_3_hold.odb: $(FLOW_DIR)/6_3_hold.sum
 	EXTRACT_STAGE=6_2_eco $(OPENROAD) -log $(FLOW_DIR)/6_2_eco_extract.log flow/extract.tcl
