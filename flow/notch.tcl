@@ -1,11 +1,11 @@
 # drivers of nets round the notch, shared by the ECO stage and the hold round
 # a net with pins in both legs below the notch top detours round the notch,
-# while repair_design judges it on a Steiner tree straight across the notch.
-# a buffer that repair_design puts on such a net near its driver is left
-# with the whole detour, which a buffer weaker than BUFx6f drives over the
-# slew limit at SS, so every such buffer is made a BUFx6f. the stages call
-# this before their slew repair and again after it, for the buffers that the
-# repair inserts.
+# while repair_design judges it on a Steiner tree straight across the notch,
+# and a buffer that it puts on such a net near the driver is left with the
+# whole detour. every buffer weaker than BUFx6f that drives such a net is
+# therefore made a BUFx6f. the ECO stage calls this before its slew repair and
+# again after its setup repair, and the hold round after its slew and setup
+# repairs, for the buffers that they insert.
 proc strengthen_notch_drivers {block} {
     set die [$block getDieArea]
     set notch_west [expr {[$die xMin] + [$die dx] / 4}]
