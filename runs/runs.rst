@@ -36,6 +36,8 @@ Run Stage reached          NUM_USERS WNS (ns) TNS (ns)   Hold (ns)    Overflow D
 27  speed grade, trial     64        -0.076   -0.922     +0.005       0        n/a   71,451    n/r      97d23b2 (********)
 28  speed grade, RTL 1-2   64        -0.077   -0.142     +0.005       0        n/a   72,080    n/r      d93dd67 (********)
 29  speed grade, RTL 1-3   64        +0.006   0          +0.004       0        0     68,942    10,020   a96b524 (*********)
+30  sign-off, 1.3 RTL      48        +0.029   0          +0.005       0        0     56,153    8,311.9  edd586d
+31  sign-off, notch fix    48        +0.028   0          +0.005       0        0     56,153    8,312.0  3b55a49 (**********)
 === ====================== ========= ======== ========== ============ ======== ===== ========= ======== ================
 
 (*) The RTL of that commit, with the flow scripts as they stood before they were first committed in ea1e4ed.
@@ -60,6 +62,9 @@ pulled before its hold stage. Run 23's hold is sign-off's -0.36 ps, shown rounde
 (*********) At 1228.8 MHz, a development build in a scratch copy (flow of ``2f01f34``, its global-route stage without
 the power recovery pass); sign-off's setup and hold, SIGNOFF FAIL on slew only (runs 27 to 29 record).
 
+(**********) A clone of ``3b55a49`` with run 30's stage files up to detailed routing, whose inputs it leaves
+unchanged; the flow rebuilt from the ECO stage on.
+
 n/r: not recorded.
 
 Records: `Run 1, trial synthesis <01_trial_synthesis.rst>`_, `Run 2, first placement
@@ -72,3 +77,5 @@ build from a fresh clone <09_clean_build.rst>`_, `Runs 13 to 16, from the ECO st
 hold round and the sign-off of the derivative <13_release_1_2.rst>`_.
 
 Runs 27 to 29: `the speed grade at 1228.8 MHz <14_speed_grade.rst>`_.
+
+Runs 30 and 31: `the slew miss of cowbell_sch at release 1.3's RTL <15_notch_slew.rst>`_.

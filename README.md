@@ -41,19 +41,22 @@ Every block below is built from one RTL, with the same ports and modes, and an S
 
 The figures of `cowbell_sch` come from run 18 (a fresh clone of `7800e67`), those of `cowbell_sch_u64` from run 25 (a fresh clone of `8cac005`), both with the RTL of releases 1.1 and 1.2. Those of `cowbell_sch_u64_f1229` come from run 29, a development build with the RTL of `a96b524` and the flow of `2f01f34` whose global-route stage ran without the power recovery pass, restarted at its ECO stage as the fixes in its run record were found: not a release build. Of its own scripts, the clock report, the drop-in LEF check, the Liberty check and the abutment check ran and passed on run 29; the flat run and scan-shift had not finished when these figures were taken. The four-state run simulates the RTL, not the layout: at `8cc9333` it simulates the 64-user cell on its own cases and passes (`make xcheck BLOCK=cowbell_sch_u64_f1229`). The release history gives every figure in full, with release 1.0.
 
+At the current commit `make signoff` of `cowbell_sch` builds release 1.3's RTL. Run 31 (`3b55a49`, with the stages up to detailed routing kept from run 30, a fresh clone of `edd586d`, whose inputs `3b55a49` leaves unchanged) gave SIGNOFF OPEN with 27 checks passed and only `rebuilt` and `record` open, as `signoff/pending` lists them, and every own script of `make signoff` passing. Its setup is +28.2 ps at SS, hold +5.08 ps at FF and +8.99 ps at TT, worst slew 0.3169 ns at SS against 0.32 ns, insertion delay and skew 304.11 / 66.81 ps at SS, IR drop 0.79% / 0.83%, power 24.95 mW. Commits after `3b55a49` change documents, the reasons in `signoff/pending` and one comment of `flow/notch.tcl`, so a build at the current commit reruns the ECO stage and the hold round with the same commands. Its views are not committed and its figures not recorded, so the `cowbell_sch` column above stays release 1.1's. Run 30, the build of `edd586d`, failed `electrical` on two pins at 0.3592 ns; [Runs 30 and 31](runs/15_notch_slew.rst) give the cause and the fix.
+
 ## What is closed and what is open
 
 Closed for `cowbell_sch` and `cowbell_sch_u64`: the documents under `doc/`, the reference model and its cases at 48 and 64 users, the frozen RTL, the self-checking testbench with coverage and mutants, the constraints by mode, one flow from synthesis to GDS, the hand-off views under `handoff/`, the own scripts and CI. `signoff/pending` holds a row for each open sign-off item (`block:check`, then its figure and reason), and the `signoff` command reads it, so a failure listed there gives SIGNOFF OPEN, never SIGNOFF PASS. It holds the speed grade's slew miss and unrecorded figures, and the views and figures of the two released blocks, which release 1.3's RTL changes and which are not yet rebuilt at this commit. Open, with the weaknesses known:
 
-- `cowbell_sch_u64_f1229`: run 29 meets setup (+5.8 ps) and hold (+3.6 ps) at 1228.8 MHz but fails slew on 33 pins, which the hold round's reroute of the ECO stage's router markers lengthened. Its release build, views, record, integration figures and flat run are still to come, and its flat run and scan-shift were not run to the end.
-- The ECO stage's narrow reroute (13,383 nets on run 29) stops on pins left without access (DRT-1231); its retry in the same session left 2,561 router violations that only the hold round cleared, so the retry needs a fresh session.
-- `cowbell_sch` and `cowbell_sch_u64` are not yet rebuilt with release 1.3's RTL and flow; a development build of the derivative at this flow met setup at global route (+1.8 ps) and stalled in its ECO stage at 2,787 router violations after the same pin-access retry.
+- `cowbell_sch_u64_f1229`: run 29 meets setup (+5.8 ps) and hold (+3.6 ps) at 1228.8 MHz but fails slew on 33 pins, which the hold round's reroute of the ECO stage's router markers lengthened. It was built before the hold round repaired slew (`3b55a49`), and that flow has not built it yet. Its release build, views, record, integration figures and flat run are still to come, and its flat run and scan-shift were not run to the end.
+- The ECO stage's narrow reroute (13,383 nets on run 29, 5,690 on run 31) stops on pins left without access (DRT-1231) and routes again the nets round that pin's cell in the same session. On runs 30 and 31 that retry ended with 0 router violations; on run 29 it stalled at 2,561, which only the hold round cleared, and why is not known. A trial routing run 30's database in a fresh session showed the same violation counts as the same session through 60% of its first pass.
+- `cowbell_sch` is built with release 1.3's RTL (run 31, SIGNOFF OPEN) but its views, record and release are still to come; its worst slew at SS is 3.1 ps inside the limit. `cowbell_sch_u64` is not yet rebuilt with release 1.3's RTL and flow; a development build of the derivative before `3b55a49` met setup at global route (+1.8 ps) and stalled in its ECO stage at 2,787 router violations after the same pin-access retry.
 - The power recovery pass swaps almost nothing: 54 of 4,014 SLVT cells on run 28's database (3 uW of leakage), 0 on the derivative, since the clock tree holds most SLVT cells and the rest lie on paths under the 25 ps margin.
 - Margins are thin (setup +16.3 and +11.7 ps, hold +4.0 and +5.1 ps), and the SoC's own flat run can read an instance's hold a few ps worse (integration notes, Margins inside the block).
 - Release 1.2 of `cowbell_sch_u64` reaches 343.60 ps of insertion delay at SS against 350 ps, because the configuration's per-word clock gates drove flops spread over about 130 um. The flow now clones such gates, and run 29 reached 309.68 ps.
 - `cowbell_sch` starts at 51.0% utilisation against the requirements' 54%, because the outline of release 1.0 is held.
 - The gate sizing stage saves area but no power. `repair_timing -recover_power` took 367 endpoints down to the worst slack on run 28 and is not used.
 - The derivative's ECO stage takes a 20% slew margin (10% on `cowbell_sch`) because two of its nets run round the notch.
+- `repair_design` estimates a net's wire on a Steiner tree that crosses the notch, while the route goes round it. The flow makes every buffer weaker than BUFx6f that drives a net between the legs below the notch top a BUFx6f, and the hold round repairs any pin over the slew limit on its own extraction; the hold round's repair is itself judged on the same estimate, and no stage after it checks slew before sign-off.
 - The power by group assigns logic that synthesis names without hierarchy to a unit by a heuristic.
 - Both blocks place more cells than the requirements' estimate of about 50,000, and the specification's size plans explain the gap.
 - The sign-off DRC judges a sample of windows, so not every window has been judged.
